@@ -1,0 +1,309 @@
+Glomma-NS specification
+=======================
+
+Glomma-NS solves the nodal equations of one three-phase distribution feeder in
+every time step of a real-time grid simulator. The feeder is torn at eight
+lateral junctions. Eight identical tiles (``ns_tile``) each own one lateral
+subtree of 48 nodes and eliminate it from leaf to root, which leaves a
+Thevenin equivalent at its junction. The interface solver solves the trunk
+against the eight equivalents and returns each junction voltage, and the tiles
+then back-substitute from root to leaf. The factors (a block LDL^T of the nodal
+admittance matrix, computed offline) are loaded into the coefficient stores
+before the first step, so a step does only forward and back substitution on
+that step's injections.
+
+The design is built in ASAP7 at 850 MHz (``clk``, 1176 ps) with a 100 MHz APB
+clock (``pclk``) that is asynchronous to it. The reference model in
+``model/`` defines every result bit, and the ports and registers are given in
+``doc/interface.rst``.
+
+Number formats
+--------------
+
+Node values (injections, z values, voltages and equivalents) are 32-bit two's
+complement fixed point. A node value has three phases, packed as a 96-bit
+vector with phase a in bits 31:0, phase b in bits 63:32 and phase c in bits
+95:64. The hardware never interprets the binary point of a node value, so the
+host chooses it.
+
+Coefficients are 18-bit two's complement integers with 17 fraction bits plus a
+power-of-two scale ``s`` (0 to 7) per subtree and one for the trunk. A
+coefficient ``k`` stands for the real value ``k * 2^-(17+s)``. The total shift
+``h = 17 + s`` is therefore between 17 and 24.
+
+Sums are 56-bit two's complement. A product of a coefficient and a node value
+is exact (50 bits). A sum is opened in one of two ways:
+
+* by a load, which places a node value ``v`` at the accumulator's fraction
+  position, giving ``v * 2^h``;
+* by a row with the ``first`` flag, which starts the sum at zero.
+
+Each row adds the dot product of its three coefficients with the three phases
+of one operand. When the last row into a phase is added, the phase is closed:
+the sum is shifted right by ``h``, rounded once half to even, and saturated to
+the 32-bit range. A closed phase holds this 32-bit result and can be read as an
+operand. A load with the close flag and no rows closes at once, giving back
+``v`` exactly.
+
+The reference model computes ``round_half_even(sum / 2^h)`` on the exact
+integer sum and saturates it. The hardware sum wraps at 56 bits, so the
+schedule generator rejects any program in which a phase sum could reach
+``2^55`` in magnitude. The bound of one phase sum is
+``2^31 * (L + sum of |k|)``, where ``L`` is ``2^h`` if the sum was opened by a
+load and 0 otherwise, and the sum runs over every coefficient that is added
+into that phase before it closes. A program is accepted only when the bound is
+below ``2^55``, that is ``L + sum |k| < 2^24``. With ``s = 7`` a loaded sum can
+never pass, so such a subtree needs a lower scale.
+
+Units
+-----
+
+=========================  =======  ==============================================================
+unit                       level    contents
+=========================  =======  ==============================================================
+injection feeder           top      port register, unpacking, buffer writes, coefficient-load path
+injection buffers A and B  top      two ``fakeram_256x128`` behind ``sram_256x128``
+tile (``ns_tile``)         block    coefficient store, sequencer, solve engine with ``SLOTS`` slots
+interface solver           top      solve engine with its own slot count, trunk store
+                                    (``fakeram7_128x64`` behind ``sram_128x64``)
+voltage collector          top      per-side result queue, pairing, port register
+step sequencer             top      step phases, side-bus time slots, step cycle counter
+configuration registers    top      scales, load target and pointer, status and counters (``clk``)
+APB bridge                 top      ``pclk`` side of each register access
+reset synchronizers        top      one per domain
+=========================  =======  ==============================================================
+
+The solve engine (``ns_engine``) is shared by the tile and the interface
+solver. It holds the register file of ``SLOTS`` slots, each of three phases of
+56 bits, the three 18x32 multiply lanes, the accumulator and the rounding
+stage.
+
+Step
+----
+
+A step runs in five phases.
+
+1. Stream-in. After ``step_start`` the engine sends 192 node beats. Beat ``k``
+   carries node ``2k`` in bits 127:0 and node ``2k+1`` in bits 255:128. The
+   feeder writes node ``2k`` to buffer A at word ``k`` and node ``2k+1`` to
+   buffer B at word ``k``. Global node ``g`` belongs to tile ``g / 48`` as its
+   local node ``g mod 48``, so tile ``t`` finds its local node ``n`` in buffer
+   ``n mod 2`` (0 is A) at word ``24t + n/2``.
+2. Forward elimination. Each tile runs its program. It opens a node by loading
+   its injection, adds the contributions of its children, closes it,
+   computes ``z = D^-1 w`` into another slot and writes ``z`` back over the
+   node's injection in the buffer. The root's contribution to its junction is
+   the tile's equivalent.
+3. Interface solve. The interface solver loads each equivalent as it arrives,
+   runs the trunk program and sends each junction voltage to its tile.
+4. Back-substitution. Each tile loads ``z`` of each node back from the buffer,
+   adds the contribution of its parent's voltage, closes the node and sends its
+   voltage to the collector.
+5. Stream-out. The collector pairs voltages into 256-bit beats in completion
+   order. Each half carries its node number, so the port's order is free. The
+   step ends when all 384 voltages have left and every tile and the solver are
+   done.
+
+Signs are folded into the coefficients offline, so every row adds.
+
+Programs
+--------
+
+A program is a sequence of blocks. A block has a 30-bit control field and
+either three rows or none. Row ``r`` of a block adds into phase ``r`` of the
+block's target slot, or into phase ``2-r`` when the block is reversed. A block
+executes in this order: an optional buffer fetch request, an optional load of
+the target, then its rows in order. The program ends at the first block whose
+control field is all zero, which does nothing. The block control field is:
+
+=======  ==========  =================================================================
+bits     field       meaning
+=======  ==========  =================================================================
+4:0      target      target slot
+9:5      operand     operand slot of the rows (tile: 31 is the junction voltage)
+10       load        load the target (all three phases) before the rows
+11       load_own    load source is the target's own closed value (trunk only)
+12       first       each row opens its phase at zero
+13       close       each row closes its phase (with ``norows``: the load closes)
+15:14    send        after the target closes: 0 none, 1 z write, 2 voltage, 3 equivalent
+21:16    node        tile: local node of the send; trunk: tile that receives the voltage
+22       norows      the block has no rows
+28:23    aux         tile: local node to fetch (63 for none); trunk: tile whose equivalent is loaded
+29       reverse     rows add into phases 2, 1, 0 in that order
+=======  ==========  =================================================================
+
+Two blocks into the same target, the first in order and the second reversed,
+add into phase 2 on consecutive cycles, which uses the accumulator's bypass.
+The schedule generator alternates the order of consecutive blocks into one
+target for that reason, so the workloads use the bypass.
+
+In a tile, a load takes the next fetched buffer word, in the order of the
+fetch requests. In the trunk, a load takes the equivalent of tile ``aux[2:0]``
+and waits until it has arrived, and ``load_own`` takes the target's closed
+value back to the accumulator position.
+
+A tile's coefficient word is 128 bits: row 0 in bits 53:0, row 1 in bits
+107:54, and a 20-bit field in bits 127:108. A row holds three 18-bit
+coefficients, the one for phase a of the operand in its low bits. Two blocks
+take three words: words ``3m``, ``3m+1`` and ``3m+2`` hold rows A0 A1, A2 B0
+and B1 B2, and their fields form one 60-bit field (``3m`` lowest), whose bits
+29:0 are the control of block A and bits 59:30 that of block B. A block with
+``norows`` keeps its place in the packing with zero rows. The program starts at
+word 0. The end block takes a block's place in the packing, and any word after
+it is never read.
+
+A trunk word is 64 bits: one row in bits 53:0 and a 10-bit field in bits
+63:54. A block takes three words, whose fields form its 30-bit control
+(first word lowest), and starts at word 0. A block with ``norows`` still takes
+three words.
+
+Schedule rules
+--------------
+
+The hardware issues in order and stalls a block or row until it is safe, so a
+program that breaks a rule below stalls or deadlocks but never computes a
+wrong value, except for the overflow bound, which the generator alone holds.
+
+* A row waits until all three phases of its operand slot are closed.
+* A load, and a row with ``first``, wait until their target (for a row, its
+  phase) is closed and no send from it is pending.
+* A send reads the target slot after its three phases are closed, and the
+  slot can be opened again only after that.
+* A tile has at most four fetches whose words have not been loaded yet.
+* A tile fetch of a node's ``z`` is placed at least six rows after the last
+  row of the block that writes that ``z``.
+* Every phase sum meets the overflow bound.
+* A tile program holds at most 256 words and a trunk program at most 128, and
+  uses only slots below ``SLOTS`` (and 31 as an operand for the junction).
+
+The generator in ``model/`` rejects a subtree that breaks any of these, or one
+whose bound can only be met by a scale it was told not to use.
+
+Solve engine pipeline
+---------------------
+
+=====  ========================================================================
+stage  work
+=====  ========================================================================
+C      coefficient word registered from the store, row selected
+R      issue: operand read (three closed 32-bit phases), or load data taken
+M1     three 18x32 products
+M2     sum of the three products
+M3     target phase read from the register file; a load writes its target
+A      accumulate into one phase with bypass of the previous cycle's result,
+       and write-back
+W      shift by ``h``, round half to even, saturate, write the closed phase
+=====  ========================================================================
+
+The accumulate loop (bypass select, 56-bit add, write-back) closes in one
+cycle, with no multicycle path. The target phase is read in M3, so only the
+previous cycle's result needs a bypass. A row issued in R at cycle ``t`` that
+closes a phase writes it at the end of W (cycle ``t+5``), so the value is an
+operand in R at ``t+6``. A load issued at ``t`` writes at the end of M3, so a
+row issued at ``t+1`` into the same slot reads the loaded value in M3.
+
+Timing of a node
+~~~~~~~~~~~~~~~~
+
+On a chain each node takes eight cycles in the forward sweep: three rows into
+the parent, then the six-cycle operand bound before the parent's rows can
+start, with the load and the three rows of ``D^-1`` in the gap. Each node also
+needs two buffer accesses (an injection fetch and a ``z`` write), and a tile
+owns one access every four cycles, so every topology takes eight cycles a
+node. The back-substitution of a node needs a ``z`` fetch and a voltage send,
+which also take two of the tile's transfer slots.
+
+Side buses and time slots
+-------------------------
+
+During a step each buffer does one access per cycle, and each tile owns one
+transfer slot every fourth cycle. Counting cycles ``c`` from the tiles'
+``start``, tile ``t`` (west tiles 0 to 3, east tiles 4 to 7) owns the slots
+with ``c mod 4 = t mod 4``. A west tile's slot reaches buffer A when
+``(c / 4) mod 2 = 0`` and buffer B otherwise, and an east tile's the opposite,
+so in every cycle one buffer serves a west tile and the other an east tile. A
+transfer that needs no buffer (a voltage or an equivalent) can use any of the
+tile's slots.
+
+The top has one input bus and one output bus per side. The output bus carries
+the transfer of the side's tile that owns the cycle. The input bus carries, in
+each cycle, at most one of: fetched data for one tile, a junction voltage for
+one tile (when no fetched data uses the bus), or a coefficient word (while no
+step runs past stream-in).
+
+Cycle budget
+------------
+
+==============================================  ======  =========
+phase                                           chain   branching
+==============================================  ======  =========
+stream-in                                       192     192
+first fetches                                   15      15
+forward, 48 nodes at 8 cycles                   384     384
+equivalents out                                 6       6
+interface solve, 8 junctions                    130     130
+junction voltages back                          6       6
+back-substitution, 48 nodes at 8 cycles         384     384
+collector tail                                  8       8
+total                                           1,125   1,125
+==============================================  ======  =========
+
+The bound of 1,200 cycles from the first injection beat to the last voltage
+beat leaves about 6% of margin. The testbench measures the figure.
+
+Reset
+-----
+
+Each domain has one reset synchronizer of two flip-flops without asynchronous
+clear, which samples the raw reset on every edge. Assertion and release are
+both synchronized, so every reset-driven signal changes only after a clock
+edge. The synchronizer output gates the domain's port handshakes
+(``inj_ready``, ``volt_valid``, ``step_done``, ``apb_pready``) and clears the
+control registers at the next edge as a synchronous reset. It reaches each tile
+through one register stage. Datapath registers, the register file and SRAM
+contents have no reset.
+
+The core domain is in reset from the second rising ``clk`` edge after
+``rst_n`` falls until the second rising edge after it rises. A reset of the
+core alone returns the configuration to its reset values and ends any step.
+A reset of the APB domain alone leaves the configuration and any running step
+untouched, and an APB access in progress may or may not take effect.
+
+Minimum reset lengths:
+
+* ``rst_n`` low for at least 64 ``clk`` cycles (75.3 ns). The core needs 2
+  cycles for the synchronizer, 1 for the tiles' register stage and 1 to clear.
+  The bridge must also see the core in reset through its own two-flop
+  synchronizer (up to 3 ``pclk`` cycles), end a pending access with an error
+  and drop its request (1 ``pclk`` cycle), and the core must see the request
+  drop (3 ``clk`` cycles) before it leaves reset: 4 ``pclk`` plus 7 ``clk``
+  cycles, 48.2 ns, which 64 ``clk`` cycles cover with margin.
+* ``presetn`` low for at least 5 ``pclk`` cycles (50 ns). The bridge needs 2
+  cycles for its synchronizer and 1 to clear, and the core side must see the
+  request drop and drop its acknowledge (4 ``clk`` cycles) and the bridge must
+  see that (3 ``pclk`` cycles) before a new access starts.
+
+APB bridge
+----------
+
+The configuration has one copy, in the core domain. The bridge turns each APB
+access into a four-phase request and acknowledge handshake to the core. The
+address, write data and direction are held in ``pclk`` registers from the
+request until the acknowledge, and the read data and error flag in ``clk``
+registers from the acknowledge until the request drops, so every crossing is
+a qualified bus behind a two-flop synchronizer. While the core is in reset (as
+seen through a two-flop synchronizer in ``pclk``) an access completes with
+``apb_pslverr`` and no effect, and a pending request is dropped.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop except the synchronizer stages. Chains
+never mix clocks, none ends on a synchronizer's first stage, and the APB
+domain has a chain of its own. A tile has as many chains as its flop count
+divided by 1,000, rounded up. Clock gates are the ICG cell behind the wrapper
+``clock_gate``, with the test enable driven by ``scan_en``. Every register-file
+slot phase has its own gate.
+
+In mode ``func`` both ``scan_en`` and ``test_mode`` are 0. In mode ``shift``
+both are 1, and ``clk`` runs at 10 ns.
