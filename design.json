@@ -1,0 +1,97 @@
+{
+  "top": "glomma_ns",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/ns_apb_bridge.sv",
+    "rtl/ns_collector.sv",
+    "rtl/ns_config.sv",
+    "rtl/ns_feeder.sv",
+    "rtl/ns_accumulator.sv",
+    "rtl/ns_lane.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ns_register_file.sv",
+    "rtl/ns_round.sv",
+    "rtl/ns_engine.sv",
+    "rtl/ns_transfer_queue.sv",
+    "rtl/ns_trunk_sequencer.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/ns_interface_solver.sv",
+    "rtl/ns_side_bus.sv",
+    "rtl/ns_step_sequencer.sv",
+    "rtl/ns_tile_sequencer.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/ns_tile.sv",
+    "rtl/glomma_ns.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "glomma_ns_tb",
+    "files": [
+      "tb/glomma_ns_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=chain",
+      "+test=bypass",
+      "+test=stalls +seed=1",
+      "+test=loads",
+      "+test=conflicts",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_min +seed=1",
+      "+test=rounding",
+      "+test=bound"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ns_model.py",
+  "macros": [
+    "ns_tile",
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/glomma_ns.tcl",
+    "sdc": [
+      "constraints/glomma_ns.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

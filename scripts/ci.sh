@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (log in $out/$name.log)"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# passes only on an allowed verdict, whatever the exit code says
+signoff_verdict() {
+  local allowed=$1
+  shift
+  local status=0
+  signoff run -j 4 "$@" | tee "$out/verdict.txt" || status=$?
+  local last
+  last=$(tail -n 1 "$out/verdict.txt")
+  [[ $status -eq 0 && $last =~ ^SIGNOFF\ ($allowed)( |$) ]]
+}
+
+# a bad copy of the placed tile must fail the check on the named line
+bad_input() {
+  local maker=$1 line=$2 script=$3
+  local database=$checks/$maker.odb
+  rm -f "$database"
+  DATABASE=$tile_placed OUT=$database openroad -exit -no_init "tests/checks/$maker.tcl" || return 1
+  [[ -f $database ]] || return 1
+  if LEVEL=ns_tile DATABASE=$database openroad -exit -no_init "scripts/$script.tcl" > "$checks/$maker.txt"; then
+    cat "$checks/$maker.txt"
+    echo "$script passed $database"
+    return 1
+  fi
+  cat "$checks/$maker.txt"
+  grep -Eq "^FAIL +$line " "$checks/$maker.txt"
+}
+
+# misses listed in signoff/pending as floorplan/LEVEL/CHECK stay open and pass
+floorplan_check() {
+  local level=$1 database=$2
+  local report=$out/floorplan_$level.txt
+  LEVEL=$level DATABASE=$database openroad -exit -no_init scripts/check_floorplan.tcl > "$report" || true
+  cat "$report"
+  grep -q "^floorplan check of $level" "$report" || return 1
+  local unlisted=0 name
+  while read -r _ name _; do
+    if grep -q "^floorplan/$level/$name " signoff/pending; then
+      echo "open: $name is listed in signoff/pending"
+    else
+      unlisted=1
+    fi
+  done < <(grep "^FAIL" "$report")
+  return $unlisted
+}
+
+tile_placed=${TILE_PLACED:-build/ns_tile/5_1_place_global.odb}
+top_netlist=${TOP_NETLIST:-build/glomma_ns/1_synth.v}
+checks=$out/checks
+mkdir -p "$checks"
+
+# function
+step tile_bench signoff_verdict "PARTIAL|OPEN" signoff/ns_tile.toml --only lock,design,bench --out "$out/ns_tile_bench"
+step top_bench signoff_verdict "PARTIAL|OPEN" signoff/glomma_ns.toml --only lock,design,bench --out "$out/glomma_ns_bench"
+
+# flow to global placement of the tile, and the top's netlist
+step tile_flow make ci-flow
+step top_synthesis make synth-glomma_ns
+
+# constraints and taps
+step tile_early signoff_verdict "PARTIAL" signoff/ns_tile.toml --early "$tile_placed" --out "$out/ns_tile_early"
+step top_early signoff_verdict "PARTIAL" signoff/glomma_ns.toml --early "$top_netlist" --out "$out/glomma_ns_early"
+
+# floorplan and scan targets
+step tile_floorplan floorplan_check ns_tile "$tile_placed"
+
+# each project check must fail on a bad input
+step bad_orientation bad_input turn_macro macro_orient check_floorplan
+step bad_slvt bad_input swap_slvt slvt_share check_slvt
+step bad_utilization bad_input drop_cells utilization check_utilization
+
+echo "$passed passed, $failed failed"
+if (( failed )); then
+  exit 1
+fi

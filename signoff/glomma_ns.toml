@@ -1,0 +1,102 @@
+include = "signoff/glomma_ns.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/glomma_ns/1_synth.v"
+odb = "build/glomma_ns/6_final.odb"
+gds = "build/glomma_ns/6_final.gds"
+
+[[timing.port]]
+name = ["inj_*", "volt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["step_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glomma_ns.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glomma_ns.shift.sdc"]
+
+[[macro]]
+name = "ns_tile"
+lef = "build/ns_tile/ns_tile.lef"
+gds = "build/ns_tile/6_final.gds"
+lib = { slow = "build/ns_tile/ns_tile_ss.lib", typical = "build/ns_tile/ns_tile_tt.lib", fast = "build/ns_tile/ns_tile_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, so the scan ports and scan data pins only carry data in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each is sampled as data by the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses no reset, so in shift each reset still reaches only the first stage of its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "the bridge's request enters the core through u_config.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge", "u_core_reset_sync.stage_2"]
+reason = "the core's acknowledge and its synchronized reset enter the apb domain through the bridge's own synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_data"]
+reason = "the access is held in pclk registers from the request until the acknowledge, and the core reads it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_data", "u_config.response_error"]
+reason = "read data and error are held in clk registers from the acknowledge until the request drops, and the bridge takes them only behind the synchronized acknowledge"
