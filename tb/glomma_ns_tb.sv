@@ -101,7 +101,6 @@ module glomma_ns_tb;
   logic [31:0] random_state = 32'h2545_F491;
   bit failed = 1'b0;
   int cycle = 0;
-  int pclk_cycle = 0;
 
   task automatic fail(input string reason);
     if (!failed) begin
@@ -109,7 +108,7 @@ module glomma_ns_tb;
       $display("BENCH FAIL %s: %s (clk cycle %0d, %.3f ns)", test_name, reason, cycle, $realtime);
     end
     $finish;
-    // hold the caller until the simulation stops
+    // $finish acts at the end of the time step, so the caller is held here
     wait (!failed);
   endtask
 
@@ -228,7 +227,7 @@ module glomma_ns_tb;
     return beat;
   endfunction
 
-  // injection driver and voltage sink state
+  // driver and sink state
 
   typedef struct packed {
     logic kind;
@@ -361,7 +360,7 @@ module glomma_ns_tb;
     end
   endtask
 
-  // clk side: port checks, injection driver, voltage sink
+  // clk side checks and driver
 
   always @(posedge clk) begin : clk_side
     bit closed;
@@ -372,6 +371,8 @@ module glomma_ns_tb;
     core_sync = rst_n;
     moved = 1'b0;
 
+    // the synchronizer output changes after the second rising edge, so the ports are checked
+    // from the third edge after rst_n falls to the second after it rises
     if (closed) begin
       core_started = 1'b1;
       if (inj_ready)
@@ -418,7 +419,8 @@ module glomma_ns_tb;
       if (open_serial.size() != 0 && !moved) begin
         stall_edges++;
         if (stall_edges > STALL_LIMIT)
-          fail($sformatf("no handshake for %0d cycles during a step", STALL_LIMIT));
+          fail($sformatf("no handshake for %0d cycles in step %0d (%0d injection beats waiting, %0d voltage beats taken)",
+                         STALL_LIMIT, step_case[open_serial[0]], inj_queue.size() + inj_busy, beats_in_step));
       end else
         stall_edges = 0;
     end
@@ -435,19 +437,26 @@ module glomma_ns_tb;
     ready_next = !volt_stall();
   end
 
-  // inputs change at the falling edge only, so no scheduler can let the design see them early
-  always @(negedge clk) begin
+  // inputs change only at falling edges, because Verilator lets the design see an input
+  // driven by a resumed task at the same rising edge that resumed it
+  always @(negedge clk) begin : clk_drive
+    logic ready_before;
+    ready_before = inj_ready;
     inj_valid = inj_busy;
     inj_kind = inj_offer.kind;
     inj_data = inj_offer.data;
     volt_ready = ready_next;
+
+    // inj_ready holds between rising edges
+    #(clk_half / 4);
+    if (core_started && inj_ready != ready_before)
+      fail("inj_ready changed with inj_valid or inj_kind");
   end
 
-  // pclk side: APB port check while the APB domain is in reset
+  // APB domain reset check
 
   always @(posedge pclk) begin : pclk_side
     bit closed;
-    pclk_cycle = pclk_cycle + 1;
     closed = apb_closed;
     apb_closed = !apb_sync;
     apb_sync = presetn;
@@ -458,7 +467,7 @@ module glomma_ns_tb;
     end
   end
 
-  // the APB master shares presetn, so it drops the bus at once
+  // the master is reset by presetn and drops the bus at once
   always @(negedge presetn) begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -480,7 +489,7 @@ module glomma_ns_tb;
       fail("bench: two APB accesses at once");
     apb_in_use = 1'b1;
 
-    // drive at the falling edge, sample at the rising edge
+    // drive at falling edges
     @(negedge pclk);
     if (!presetn)
       aborted = 1'b1;
@@ -565,7 +574,7 @@ module glomma_ns_tb;
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, value, mask));
   endtask
 
-  // background APB process for accesses that a reset cuts
+  // background APB accesses
 
   bit bg_request = 1'b0;
   bit bg_write = 1'b0;
@@ -683,14 +692,14 @@ module glomma_ns_tb;
         queue_coefficient(tile_beat(target, w));
   endtask
 
-  // called just after a negedge, holds step_start for one cycle
+  // one-cycle step_start
   task automatic pulse_start();
     step_start = 1'b1;
     @(negedge clk);
     step_start = 1'b0;
   endtask
 
-  // the caller is at a falling clk edge
+  // caller at a falling edge
   task automatic start_step_now(input int case_step, output int serial);
     serial = new_step(case_step);
     queue_nodes(serial, 0, BEATS);
@@ -764,7 +773,7 @@ module glomma_ns_tb;
     reg_expect(REG_STATUS, 0, STATUS_MASK);
   endtask
 
-  // reads STATUS until stream-in has ended, while the step still runs
+  // poll until stream-in ends
   task automatic wait_stream_in_end();
     logic [31:0] status;
     int volts;
@@ -798,6 +807,7 @@ module glomma_ns_tb;
     for (int target = 0; target < 9; target++)
       if (word_image[target] != 0)
         load_target(target, 0, int'(word_image[target]));
+    $display("case %s loaded at %.1f ns", case_name, $realtime);
   endtask
 
   task automatic run_case_back_to_back(output int worst);
@@ -824,19 +834,20 @@ module glomma_ns_tb;
     rst_n = 1'b1;
   endtask
 
-  // returns at the edge where the core leaves reset
+  // core leaves reset
   task automatic wait_core_reset_end();
     @(posedge clk);
     @(posedge clk);
   endtask
 
-  // returns at the rising pclk edge where the APB domain leaves reset
+  // APB domain leaves reset
   task automatic wait_apb_reset_release();
     @(posedge pclk);
     @(posedge pclk);
   endtask
 
-  // an access in the first pclk cycle after a core reset may see the core still in reset
+  // the bridge may still see the core in reset here, and either outcome passes when the data
+  // and the effect agree with apb_pslverr
   task automatic access_after_core_reset(input bit write, input logic [11:0] address,
                                          input logic [31:0] data, output bit error);
     logic [31:0] read_data;
@@ -854,17 +865,17 @@ module glomma_ns_tb;
     core_reset_active = 1'b0;
   endtask
 
-  task automatic expect_reset_registers(input logic [31:0] pointer, input logic [31:0] scale);
+  task automatic expect_reset_registers(input logic [31:0] target, input logic [31:0] pointer);
     reg_expect(REG_ID, ID_VALUE, ALL);
     reg_expect(REG_STATUS, 0, STATUS_MASK);
-    reg_expect(REG_LOAD_TARGET, 0, TARGET_MASK);
+    reg_expect(REG_LOAD_TARGET, target, TARGET_MASK);
     reg_expect(REG_LOAD_POINTER, pointer, POINTER_MASK);
-    reg_expect(REG_SCALE, scale, SCALE_MASK);
+    reg_expect(REG_SCALE, 0, SCALE_MASK);
     reg_expect(REG_STEP_CYCLES, 0, ALL);
     reg_expect(REG_STEP_COUNT, 0, COUNT_MASK);
   endtask
 
-  // accesses while the core is held in reset, long after the bridge has seen it
+  // accesses during a long core reset
   task automatic access_during_core_reset();
     logic [31:0] data;
     bit error;
@@ -981,7 +992,7 @@ module glomma_ns_tb;
     reg_expect(REG_SCALE, 32'h02AA_AAAA, SCALE_MASK);
     reg_expect(REG_LOAD_POINTER, 32'h33, POINTER_MASK);
 
-    // a pointer write that lands while beats are written takes effect between beats
+    // pointer write among beats
     for (int target = 0; target <= TRUNK; target += TRUNK) begin
       reg_write(REG_LOAD_TARGET, target);
       reg_write(REG_LOAD_POINTER, 0);
@@ -994,12 +1005,12 @@ module glomma_ns_tb;
       reg_write(REG_LOAD_POINTER, 64);
       wait_injection_idle();
       reg_read(REG_LOAD_POINTER, value);
-      if (value[1:0] != 0 || (target != TRUNK && value[7:0] < 64))
+      if (target == TRUNK ? value[1:0] != 0 : value[0] || value[7:0] < 64)
         fail($sformatf("LOAD_POINTER %0d after a pointer write among %s beats", value[7:0],
                        target == TRUNK ? "trunk" : "tile"));
     end
 
-    // every target, starting two words before the end so the pointer wraps
+    // all targets with pointer wrap
     for (int target = 0; target <= TRUNK; target++) begin
       size = target == TRUNK ? TRUNK_WORDS : TILE_WORDS;
       words = int'(word_image[target]);
@@ -1023,6 +1034,8 @@ module glomma_ns_tb;
       reg_expect(REG_LOAD_POINTER, words % size, POINTER_MASK);
     end
 
+    $display("loads: registers, pointer writes and nine targets done");
+
     // targets 9 to 15 load nothing
     for (int target = 9; target < 16; target += 6) begin
       reg_write(REG_LOAD_TARGET, target);
@@ -1036,7 +1049,8 @@ module glomma_ns_tb;
     reg_expect(REG_SCALE, scale_word(), SCALE_MASK);
     reg_read(REG_LOAD_POINTER, pointer);
 
-    // a step held in stream-in while registers are exercised
+    // step held in stream-in
+    $display("loads: step with register accesses in stream-in");
     @(negedge clk);
     nodes = node_taken;
     serial = new_step(0);
@@ -1087,7 +1101,8 @@ module glomma_ns_tb;
     read_case("branching");
     read_other_tiles("chain");
 
-    // a word pair that the chain program reads and that differs from branching
+    // the late beats must change words that the chain program reads, or the final step
+    // proves nothing
     found = 1'b0;
     for (int t = 0; t < 8 && !found; t++)
       for (int b = 0; b + 10 <= int'(other_words[t]) && !found; b += 2)
@@ -1107,7 +1122,7 @@ module glomma_ns_tb;
     reg_write(REG_LOAD_TARGET, tile);
     reg_write(REG_LOAD_POINTER, base);
 
-    // node beats before step_start, a coefficient beat and step_start inside the step
+    // early node beats, coefficient beat and step_start inside the step
     @(negedge clk);
     nodes = node_taken;
     serial = new_step(0);
@@ -1133,7 +1148,7 @@ module glomma_ns_tb;
     reg_expect(REG_STATUS, 0, STATUS_MASK);
     reg_expect(REG_LOAD_POINTER, base + 2, POINTER_MASK);
 
-    // step_start while a coefficient beat is written and another waits
+    // coefficient beats pending at step_start
     @(negedge clk);
     serial = new_step(1);
     queue_coefficient(tile_beat(tile, base + 2));
@@ -1146,7 +1161,7 @@ module glomma_ns_tb;
     check_step_registers(serial, 1'b1);
     reg_expect(REG_LOAD_POINTER, base + 6, POINTER_MASK);
 
-    // coefficient beats after stream-in wait for the end of the step
+    // coefficient beats after stream-in
     begin_step(2, serial);
     wait_stream_in_end();
     @(negedge clk);
@@ -1165,7 +1180,7 @@ module glomma_ns_tb;
     check_step_registers(serial, 1'b1);
     reg_expect(REG_LOAD_POINTER, base + 10, POINTER_MASK);
 
-    // the chain program, less the words written after that step
+    // chain program around the late words
     read_case("chain");
     reg_write(REG_SCALE, scale_word());
     for (int target = 0; target <= TRUNK; target++)
@@ -1200,7 +1215,7 @@ module glomma_ns_tb;
     rst_n = 1'b1;
     wait_core_reset_end();
     access_after_core_reset(1'b1, REG_LOAD_POINTER, 32'h11, error);
-    expect_reset_registers(error ? 32'h0 : 32'h11, 32'h0);
+    expect_reset_registers(32'h0, error ? 32'h0 : 32'h11);
     reg_write(REG_SCALE, scale_word());
 
     // during the solve
@@ -1228,10 +1243,9 @@ module glomma_ns_tb;
     wait_voltages(volts + 60);
     core_reset_pulse(CORE_RESET_CYCLES + 36);
     wait_core_reset_end();
-    access_after_core_reset(1'b1, REG_SCALE, scale_word(), error);
-    expect_reset_registers(32'h0, error ? 32'h0 : scale_word());
-    if (error)
-      reg_write(REG_SCALE, scale_word());
+    access_after_core_reset(1'b1, REG_LOAD_TARGET, 32'h6, error);
+    expect_reset_registers(error ? 32'h0 : 32'h6, 32'h0);
+    reg_write(REG_SCALE, scale_word());
 
     run_step(0);
   endtask
@@ -1306,7 +1320,7 @@ module glomma_ns_tb;
     run_step(2);
   endtask
 
-  // reset at a random moment of a step with random traffic; mode 0 core, 1 APB, 2 both
+  // mode 0 core reset, 1 APB reset, 2 both
   task automatic random_reset_trial(input int mode);
     int serial;
     bit error;
@@ -1350,9 +1364,10 @@ module glomma_ns_tb;
       check_step_registers(serial, 1'b1);
     end else begin
       wait_core_reset_end();
-      access_after_core_reset(1'b1, REG_SCALE, scale_word(), error);
-      if (error)
-        reg_write(REG_SCALE, scale_word());
+      access_after_core_reset(1'b1, REG_LOAD_POINTER, 32'h5C, error);
+      reg_expect(REG_LOAD_POINTER, error ? 32'h0 : 32'h5C, POINTER_MASK);
+      reg_expect(REG_SCALE, 0, SCALE_MASK);
+      reg_write(REG_SCALE, scale_word());
       reg_expect(REG_STEP_COUNT, 0, COUNT_MASK);
     end
     inj_gap_pct = 0;
@@ -1374,14 +1389,14 @@ module glomma_ns_tb;
     for (int mode = 0; mode < 3; mode++)
       random_reset_trial(mode);
 
-    // length of a clean write between the clocks
+    // length of a clean write
     background_access(1'b1, REG_LOAD_POINTER, 32'h10);
     wait_background();
     latency = bg_latency;
     pointer = 32'h10;
     span = int'(((latency + 2) * 2 * PCLK_HALF) / period_ns) + 1;
     $display("reset_min: a write takes %0d pclk cycles after setup, sweeping %0d pclk and %0d clk points",
-             latency, latency + 2, span);
+             latency, 2 * (latency + 2), span);
 
     // presetn at each pclk cycle of a write
     for (int k = 0; k < latency + 2; k++) begin
@@ -1401,6 +1416,30 @@ module glomma_ns_tb;
       run_step(k % case_steps);
     end
 
+    // both resets at each pclk cycle of a write
+    for (int k = 0; k < latency + 2; k++) begin
+      background_access(1'b1, REG_LOAD_POINTER, 32'h30 + k);
+      #(PCLK_HALF / 2 + 2 * PCLK_HALF * k);
+      core_reset_active = 1'b1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          #(APB_RESET_CYCLES * 2 * PCLK_HALF);
+          presetn = 1'b1;
+        end
+        #(CORE_RESET_CYCLES * period_ns);
+      join
+      rst_n = 1'b1;
+      wait_background();
+      wait_core_reset_end();
+      access_after_core_reset(1'b1, REG_LOAD_TARGET, 32'h6, error);
+      reg_expect(REG_LOAD_TARGET, error ? 32'h0 : 32'h6, TARGET_MASK);
+      reg_expect(REG_LOAD_POINTER, 0, POINTER_MASK);
+      reg_write(REG_SCALE, scale_word());
+      run_step(k % case_steps);
+    end
+
     // rst_n at each clk cycle of a write
     for (int k = 0; k < span; k++) begin
       background_access(1'b1, REG_LOAD_POINTER, 32'h40 + k);
@@ -1409,10 +1448,10 @@ module glomma_ns_tb;
       if (bg_request || apb_in_use)
         fail($sformatf("the write cut by rst_n at clk cycle %0d was still pending when rst_n rose", k));
       wait_core_reset_end();
-      access_after_core_reset(1'b1, REG_SCALE, scale_word(), error);
+      access_after_core_reset(1'b1, REG_LOAD_TARGET, 32'h6, error);
+      reg_expect(REG_LOAD_TARGET, error ? 32'h0 : 32'h6, TARGET_MASK);
       reg_expect(REG_LOAD_POINTER, 0, POINTER_MASK);
-      if (error)
-        reg_write(REG_SCALE, scale_word());
+      reg_write(REG_SCALE, scale_word());
       run_step(k % case_steps);
     end
   endtask
@@ -1445,7 +1484,7 @@ module glomma_ns_tb;
       end
     join_none
 
-    // both resets from time zero, longer than their minimum
+    // power-on reset
     wait_pclk(8);
     @(negedge pclk);
     presetn = 1'b1;
