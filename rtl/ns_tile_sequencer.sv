@@ -133,6 +133,11 @@ module ns_tile_sequencer #(
   logic         any_full;
   logic         any_push;
   logic         any_pop;
+  logic         held_valid;
+  logic [1:0]   held_send;
+  logic [5:0]   held_node;
+  logic [4:0]   held_target;
+  logic         held_buffer;
 
   // slot timing
   logic [2:0]   slot_count;
@@ -161,7 +166,7 @@ module ns_tile_sequencer #(
     end
   end
 
-  assign done = running && ended && engine_idle && (&buffer_empty) && any_empty;
+  assign done = running && ended && engine_idle && !held_valid && (&buffer_empty) && any_empty;
 
   // coefficient store port
   assign coefficient_write = in_valid && in_kind == 2'd0;
@@ -264,16 +269,16 @@ module ns_tile_sequencer #(
 
   // block steps
   assign fetch_wanted = aux != 6'd63 && !fetch_done;
-  assign fetch_room = outstanding != 3'd4 && !buffer_full[aux[0]];
+  assign fetch_room = outstanding != 3'd4 && !buffer_full[aux[0]] && !(held_buffer && held_node[0] == aux[0]);
   assign fetch_go = present && !end_block && fetch_wanted && fetch_room;
   assign fetch_clear = !fetch_wanted || fetch_room;
 
-  // the next block's fetch goes out early, but never in a last step, so it cannot meet a z write push
-  assign ahead_go = present && !end_block && !fetch_wanted && !last_step && next_present && next_control != 30'd0 && next_aux != 6'd63 && !ahead_done && outstanding != 3'd4 && !buffer_full[next_aux[0]];
+  // the next block's fetch goes out early, but never ahead of the z write that it reads back
+  assign ahead_go = present && !end_block && !fetch_wanted && !last_step && next_present && next_control != 30'd0 && next_aux != 6'd63 && !ahead_done && outstanding != 3'd4 && !buffer_full[next_aux[0]] && !(held_buffer && held_node[0] == next_aux[0]) && !(send == 2'd1 && node == next_aux);
   assign request_go = fetch_go || ahead_go;
   assign request_node = fetch_go ? aux : next_aux;
 
-  // a fetch and a z write into one queue in the same cycle would need two pushes
+  // a z write waits for its own block's fetch into the same queue, which could take the entry it needs
   always_comb begin
     if (send == 2'd1)
       send_room = !buffer_full[node[0]] && !(fetch_wanted && aux[0] == node[0]);
@@ -285,7 +290,7 @@ module ns_tile_sequencer #(
   assign load_step = load && !load_done;
   assign engine_step = load_step || !norows;
   assign last_step = load_step ? norows : (norows || row_index == 2'd2);
-  assign step_ok = present && !end_block && fetch_clear && (!last_step || !send_wanted || send_room);
+  assign step_ok = present && !end_block && fetch_clear && (!last_step || !send_wanted || (send_room && !held_valid));
 
   assign issue_valid = step_ok && (load_step ? (fetched_valid[load_tag] || load_arriving) : !norows);
   assign issue_load = load_step;
@@ -294,6 +299,7 @@ module ns_tile_sequencer #(
   assign issue_target = target;
   assign issue_operand = operand;
   assign issue_phase = reverse ? 2'd2 - row_index : row_index;
+
   // a word that arrives for the next load is taken straight from the input register
   assign load_arriving = in_valid && in_kind == 2'd1 && in_addr[1:0] == load_tag;
   assign load_value = load_arriving ? in_data : fetched[load_tag];
@@ -389,9 +395,25 @@ module ns_tile_sequencer #(
 
   // transfer queues
   // fetches and z writes share one queue per buffer, which keeps a z fetch behind the write of that z
+  // a send enters its queue one cycle after its block ends, to keep the issue decision off the queue pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      held_valid <= 1'b0;
+    else
+      held_valid <= send_mark;
+  end
+
+  always_ff @(posedge clk) begin
+    held_send <= send;
+    held_node <= node;
+    held_target <= target;
+  end
+
+  assign held_buffer = held_valid && held_send == 2'd1;
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    assign buffer_push[b] = (request_go && request_node[0] == 1'(b)) || (send_mark && send == 2'd1 && node[0] == 1'(b));
-    assign buffer_entry[b] = request_go && request_node[0] == 1'(b) ? {TRANSFER_FETCH, request_node, 3'd0, fetch_tag} : {TRANSFER_Z, node, target};
+    assign buffer_push[b] = (request_go && request_node[0] == 1'(b)) || (held_buffer && held_node[0] == 1'(b));
+    assign buffer_entry[b] = request_go && request_node[0] == 1'(b) ? {TRANSFER_FETCH, request_node, 3'd0, fetch_tag} : {TRANSFER_Z, held_node, held_target};
 
     ns_transfer_queue #(
       .WIDTH (12),
@@ -409,7 +431,7 @@ module ns_tile_sequencer #(
     );
   end
 
-  assign any_push = send_mark && send != 2'd1;
+  assign any_push = held_valid && held_send != 2'd1;
 
   ns_transfer_queue #(
     .WIDTH (12),
@@ -419,7 +441,7 @@ module ns_tile_sequencer #(
     .rst_n      (rst_n),
     .clear      (start),
     .push       (any_push),
-    .push_entry ({send == 2'd3 ? SEND_EQUIVALENT : SEND_VOLTAGE, node, target}),
+    .push_entry ({held_send == 2'd3 ? SEND_EQUIVALENT : SEND_VOLTAGE, held_node, held_target}),
     .pop        (any_pop),
     .head       (any_head),
     .empty      (any_empty),
