@@ -54,7 +54,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # against pclk. Every other chain shifts on clk.
 set core_scan_inputs [get_ports {scan_en test_mode}]
 set core_scan_outputs {}
-for {set chain 0} {$chain < 51} {incr chain} {
+for {set chain 0} {$chain < 43} {incr chain} {
   lappend core_scan_inputs [get_ports scan_in\[$chain\]]
   lappend core_scan_outputs [get_ports scan_out\[$chain\]]
 }
@@ -65,10 +65,10 @@ set_output_delay {*}$core -max $core_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
 set apb_budget [expr {0.2 * [get_property [get_clocks pclk] period]}]
-set_input_delay {*}$apb -max $apb_budget [get_ports {scan_in[51]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[51]}]
-set_output_delay {*}$apb -max $apb_budget [get_ports {scan_out[51]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[51]}]
+set_input_delay {*}$apb -max $apb_budget [get_ports {scan_in[43]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[43]}]
+set_output_delay {*}$apb -max $apb_budget [get_ports {scan_out[43]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[43]}]
 
 # rst_n reaches only the first stage of the core reset synchronizer. It is
 # asynchronous, so it is bounded to one core period and its hold is not checked.

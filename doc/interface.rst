@@ -34,9 +34,12 @@ port                   dir   width  edge  function
 ``apb_pslverr``        out   1      N     APB error, valid with ``apb_pready``
 ``scan_en``            in    1      N     scan shift enable, 0 in ``func``
 ``test_mode``          in    1      N     test mode, 0 in ``func``
-``scan_in``            in    52     N     scan chain inputs
-``scan_out``           out   52     N     scan chain outputs
+``scan_in``            in    44     N     scan chain inputs
+``scan_out``           out   44     N     scan chain outputs
 =====================  ====  =====  ====  ============================================================
+
+Scan chain ``5t+i`` (``i`` from 0 to 4) is chain ``i`` of tile ``t``. Chains 40 to
+42 are the top's ``clk`` chains and chain 43 is the ``pclk`` chain.
 
 The south-edge pin order is the committed file ``constraints/south_pins.txt``.
 
@@ -187,8 +190,8 @@ port              dir   width  function
 ``out_hold``      in    1      collector full: no voltage in a slot two cycles after
 ``scan_en``       in    1      scan shift enable
 ``test_mode``     in    1      test mode
-``scan_in``       in    6      scan chain inputs
-``scan_out``      out   6      scan chain outputs
+``scan_in``       in    5      scan chain inputs
+``scan_out``      out   5      scan chain outputs
 ================  ====  =====  ==============================================================
 
 Cycle 0 is the cycle in which ``start`` is high at the tile's pin. The tile's

@@ -183,7 +183,7 @@ def write_hex(path, values, digits):
 
 def write_case(case, folder, slots):
     programs = [schedule.tile_program(factors, slots) for factors in case.tiles]
-    trunk = schedule.trunk_program(case.trunk, slots)
+    trunk = schedule.trunk_program(case.trunk, schedule.TRUNK_SLOTS)
     scales = [factors.scale for factors in case.tiles] + [case.trunk.scale]
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -197,7 +197,7 @@ def write_case(case, folder, slots):
     for step, injections in enumerate(case.injections):
         beats = ns_model.make_beats(injections)
         voltages = ns_model.run_step([program.words for program in programs], trunk.words, scales,
-                                     beats, slots, slots)
+                                     beats, slots, schedule.TRUNK_SLOTS)
         if voltages != ns_model.direct_fixed(case.tiles, case.trunk, injections):
             raise ns_model.ModelError(f"{case.name} step {step}: programs and factors disagree")
         write_hex(folder / f"inject_{step}.hex", beats, 64)

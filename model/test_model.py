@@ -167,7 +167,7 @@ def interpreter_matches_direct_evaluation_and_files():
             beats = ns_model.make_beats(injections)
             assert files["inject"][step] == beats, (name, step)
             voltages = ns_model.run_step(files["tiles"], files["trunk"], files["scales"], beats,
-                                         schedule.CASE_SLOTS, schedule.CASE_SLOTS)
+                                         schedule.CASE_SLOTS, schedule.TRUNK_SLOTS)
             direct = ns_model.direct_fixed(case.tiles, case.trunk, injections)
             assert voltages == direct, (name, step)
             assert [ns_model.pack_value(value) for value in voltages] == files["expect"][step], (name, step)

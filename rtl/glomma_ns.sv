@@ -23,9 +23,9 @@ module glomma_ns (
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [51:0]  scan_in,
+  input  logic [43:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [51:0]  scan_out
+  output logic [43:0]  scan_out
 );
 
   logic         core_reset_n;
@@ -347,8 +347,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[5:0]),
-    .scan_out  (scan_out[5:0])
+    .scan_in   (scan_in[4:0]),
+    .scan_out  (scan_out[4:0])
   );
 
   ns_tile u_tile_1 (
@@ -369,8 +369,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[11:6]),
-    .scan_out  (scan_out[11:6])
+    .scan_in   (scan_in[9:5]),
+    .scan_out  (scan_out[9:5])
   );
 
   ns_tile u_tile_2 (
@@ -391,8 +391,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[17:12]),
-    .scan_out  (scan_out[17:12])
+    .scan_in   (scan_in[14:10]),
+    .scan_out  (scan_out[14:10])
   );
 
   ns_tile u_tile_3 (
@@ -413,8 +413,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[23:18]),
-    .scan_out  (scan_out[23:18])
+    .scan_in   (scan_in[19:15]),
+    .scan_out  (scan_out[19:15])
   );
 
   ns_tile u_tile_4 (
@@ -435,8 +435,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[29:24]),
-    .scan_out  (scan_out[29:24])
+    .scan_in   (scan_in[24:20]),
+    .scan_out  (scan_out[24:20])
   );
 
   ns_tile u_tile_5 (
@@ -457,8 +457,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[35:30]),
-    .scan_out  (scan_out[35:30])
+    .scan_in   (scan_in[29:25]),
+    .scan_out  (scan_out[29:25])
   );
 
   ns_tile u_tile_6 (
@@ -479,8 +479,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[41:36]),
-    .scan_out  (scan_out[41:36])
+    .scan_in   (scan_in[34:30]),
+    .scan_out  (scan_out[34:30])
   );
 
   ns_tile u_tile_7 (
@@ -501,8 +501,8 @@ module glomma_ns (
     .out_hold  (out_hold),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[47:42]),
-    .scan_out  (scan_out[47:42])
+    .scan_in   (scan_in[39:35]),
+    .scan_out  (scan_out[39:35])
   );
 
   // interface solver
@@ -540,7 +540,7 @@ module glomma_ns (
     .volt_taken    (volt_taken)
   );
 
-  // chains 48 to 51 are stitched after synthesis
-  assign scan_out[51:48] = 4'd0;
+  // chains 40 to 43 are stitched after synthesis
+  assign scan_out[43:40] = 4'd0;
 
 endmodule

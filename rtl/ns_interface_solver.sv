@@ -1,5 +1,5 @@
 module ns_interface_solver #(
-  parameter int SLOTS = 12
+  parameter int SLOTS = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,5 @@
 module ns_tile #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,9 +22,9 @@ module ns_tile #(
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         test_mode,
-  input  logic [5:0]   scan_in,
+  input  logic [4:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [5:0]   scan_out
+  output logic [4:0]   scan_out
 );
 
   logic         reset_held;
@@ -69,7 +69,7 @@ module ns_tile #(
   logic         finished;
 
   // chains are stitched after synthesis
-  assign scan_out = 6'd0;
+  assign scan_out = 5'd0;
 
   // boundary inputs
   always_ff @(posedge clk) begin

@@ -63,8 +63,8 @@ module glomma_ns_tb;
 
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [51:0] scan_in = '0;
-  logic [51:0] scan_out;
+  logic [43:0] scan_in = '0;
+  logic [43:0] scan_out;
 
   glomma_ns dut (
     .clk(clk),

@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the requirements, once
+before any design work (R1 to R15) and once after the specification had been
+started (S1 to S5). Each finding below gives the failing case, its severity,
+the fix now in the design or the reason for none, and the test or run that
+covers it. A testbench run is named by its plusargs (``test=workload``), a
+model test by its name in ``model/test_model.py``, and a flow run by its
+record in ``runs/``. Where the covering test or run has not been run yet, the
+status column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1
+     - serious
+     - Four 80 um tiles and a 43 um spine need 363 um before any channel,
+       against a 360 um die, so the die was narrower than its row of tiles.
+     - The outline is derived from the sum of widths and heights. Band and
+       channels are sized from their crossings, and the arrangement changes
+       before RTL freeze if 52% cannot be reached.
+     - Floorplan check in CI (outline 1.6:1, channels, utilization at both
+       levels) on the first placed top, and the outline derivation in the
+       specification.
+     - open until the first placed top
+   * - R2
+     - serious
+     - The feeder sat in a 9.6 um strip between the two buffers. Rows under
+       14 um beside a macro get no taps, so a cell there is 42 um from a tap.
+     - The strip between the buffers holds routing only and is covered by a
+       placement blockage. The feeder sits in the band.
+     - ``signoff run --early`` tap rule on the placed top, and the floorplan
+       check (no cell in a strip under 14 um).
+     - open until the first placed top
+   * - R3
+     - serious
+     - Per-tile buses through per-column registers put about 1,200 wires
+       across the spine's edge, against 656 tracks in an 18 um band.
+     - One input bus and one output bus per side, time-multiplexed in the
+       buffer slots and tagged with the tile number. Band and channels sized
+       at 70% of the M4 and M6 tracks.
+     - Top global route with no overflow, with the congestion map in its run
+       record.
+     - not run yet
+   * - R4
+     - serious
+     - Loading a node through stage A took three issues, so a chain node
+       needed 9 issues in 8 cycles and a chain step reached about 1,181
+       cycles.
+     - A load writes all three phases of a slot in one cycle. Every node takes
+       eight cycles in each sweep, bound by its two transfer slots, and the
+       budget is about 1,125 cycles for either topology.
+     - ``test=workload`` and ``test=chain``, each printing its step cycles,
+       both at most 1,200.
+     - see ``runs/``
+   * - R5
+     - serious
+     - Two rows of one block a word need 288 words for 144 blocks, against
+       256.
+     - Two blocks in three words with a 60-bit control field, 30 bits a
+       block. The generator rejects a subtree that does not fit.
+     - Model test ``test_reject_words`` and the word counts of every case.
+     - see ``model/``
+   * - R6
+     - minor
+     - A prefetched z value and the junction voltage could reach a tile on
+       its single input bus in the same cycle.
+     - The input bus of a side carries at most one transfer a cycle. Fetched
+       words have priority and the junction voltage waits for a free cycle.
+     - RTL assertion on each side input bus, and the bit-exact workloads.
+     - see ``runs/``
+   * - R7
+     - serious
+     - With synchronous resets behind the synchronizer, ``inj_ready`` was
+       still 1 at the first edge after ``rst_n`` fell, so the engine counted
+       a beat that the feeder dropped.
+     - The synchronizer output gates ``inj_ready``, ``volt_valid``,
+       ``step_done`` and ``apb_pready``. Together with S2 the ports change
+       only after a clock edge, and the domain's reset interval is defined
+       from its synchronizer.
+     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_min`` check
+       continuously that no handshake completes in reset.
+     - see ``runs/``
+   * - R8
+     - serious
+     - A reset of one domain alone left two copies of the configuration that
+       disagreed.
+     - One copy of the configuration, in the core domain, behind the APB
+       bridge. An access while the core is in reset ends with
+       ``apb_pslverr``.
+     - ``test=reset_apb`` (step completes bit-exact), ``test=reset_core``
+       (reset values, error during reset, access in the first cycle after).
+     - see ``runs/``
+   * - R9
+     - serious
+     - A step and a coefficient load met on the injection port with no
+       defined outcome.
+     - ``inj_kind`` on every beat, with the outcomes of
+       ``doc/interface.rst`` (Requests that meet).
+     - ``test=conflicts``.
+     - see ``runs/``
+   * - R10
+     - serious
+     - The result was rounded before the scale was applied, so it was rounded
+       twice.
+     - The scale sets the rounding position and W rounds once.
+     - ``test=rounding`` at exact halves for every scale, and the model test
+       of ``close``.
+     - see ``runs/``
+   * - R11
+     - serious
+     - A node with 42 or more children can pass 2^55 and wrap.
+     - The generator bounds every phase sum and lowers the scale or rejects
+       the subtree.
+     - ``test=bound`` (bit-exact near the bound) and the model's rejection
+       test.
+     - see ``runs/``
+   * - R12
+     - minor
+     - Four chains of about 1,000 flops cannot hold a tile at 24 slots.
+     - A tile has its flop count divided by 1,000, rounded up, chains.
+     - Scan shift simulation through every chain, with chain lengths in its
+       run record.
+     - not run yet
+   * - R13
+     - minor
+     - The step cycle counter ran on ``pclk`` and crossed as a multi-bit value
+       without a handshake.
+     - The counter runs on ``clk``, freezes at ``step_done`` and is read
+       through the bridge.
+     - ``test=workload`` reads ``STEP_CYCLES`` and compares it with its own
+       count.
+     - see ``runs/``
+   * - R14
+     - minor
+     - Hold inside a block reads 4 to 6 ps worse in flat timing.
+     - The tile closes hold with 6 ps beyond the 8 ps uncertainty.
+     - The flat timing script at FF.
+     - not run yet
+   * - R15
+     - minor
+     - An interface solver built from tile modules at 16 slots would take
+       most of the top's area.
+     - The solver has its own slot count (12).
+     - Cell counts per unit at the first synthesis.
+     - see ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - S1
+     - serious
+     - With coefficient beats accepted only while no step runs, a
+       coefficient beat held by the engine when ``step_start`` arrives (or one
+       between node beats) blocked the node beats behind it, so stream-in
+       never ended and only ``rst_n`` recovered.
+     - Coefficient beats are also accepted during stream-in, when the tiles
+       are idle. Stream-in ends only after every accepted coefficient word is
+       written.
+     - ``test=conflicts``: a coefficient beat pending at ``step_start`` and
+       one between node beats, each step bit-exact.
+     - see ``runs/``
+   * - S2
+     - serious
+     - With asynchronous assertion, the synchronizer output fell inside the
+       engine's setup window, so port handshakes changed between edges and
+       synchronously reset flops sampled an untimed edge.
+     - Both edges of each reset are synchronized by two flops without
+       asynchronous clear, and the minimum reset lengths include their delay.
+     - ``test=reset_core`` and ``test=reset_min`` (no handshake in reset,
+       checked from the second edge after the reset input falls), and the
+       reset's synchronizer crossing in sign-off.
+     - see ``runs/``
+   * - S3
+     - serious
+     - The overflow bound left out the loaded value. At a shift of 24 a load
+       of 0x7FFFFFFF is already 2^55 - 2^24, and one more product wraps.
+     - The bound counts ``2^h`` for a sum opened by a load.
+     - Model test of the bound with the load term at scale 7, both signs.
+     - see ``model/``
+   * - S4
+     - serious
+     - The top's IR-drop run saw only the top's own cells and SRAMs, not the
+       current that the eight tiles draw through its mesh.
+     - The top's IR run loads each tile instance's supply pins with the
+       routed tile's power under the sustained workload, its SRAM included,
+       and fails if that figure is missing.
+     - Top IR-drop run at sign-off.
+     - not built yet
+   * - S5
+     - serious
+     - A register stage for the north-row tiles' buses in the horizontal
+       channel had no legal site, because a strip under 14 um beside a macro
+       holds no cells.
+     - No cells in the channels. The north-row tiles' buses cross the
+       south-row tiles on M7 unbuffered, and their only registers are the
+       side-bus registers in the band and the tiles' boundary registers. The
+       tile's port budgets allow for that crossing.
+     - Floorplan check (no cell in a channel), and placed timing of the top.
+     - open until the first placed top
