@@ -73,8 +73,8 @@ checks=$out/checks
 mkdir -p "$checks"
 
 # function
-step tile_bench signoff_verdict "PARTIAL|OPEN" signoff/ns_tile.toml --only lock,design,bench --out "$out/ns_tile_bench"
-step top_bench signoff_verdict "PARTIAL|OPEN" signoff/glomma_ns.toml --only lock,design,bench --out "$out/glomma_ns_bench"
+step tile_bench signoff_verdict "PARTIAL|OPEN" signoff/ns_tile.toml --only lock,design,bench,mutants --out "$out/ns_tile_bench"
+step top_bench signoff_verdict "PARTIAL|OPEN" signoff/glomma_ns.toml --only lock,design,bench,mutants --out "$out/glomma_ns_bench"
 
 # flow to global placement of the tile, and the top's netlist
 step tile_flow make ci-flow

@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+SDC_STRICT ?= 1
+export FLOW_HOME THREADS SDC_STRICT
+export TMPDIR := /tmp
+
+DESIGN_ns_tile := designs/ns_tile.json
+DESIGN_glomma_ns := design.json
+
+# design files and constraints of a level
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(1)))
+sdc_file = $(firstword $(wildcard constraints/$(1).func.sdc constraints/$(1).sdc))
+sdc_files = $(wildcard constraints/$(1)*.sdc)
+abstract_views = build/ns_tile/ns_tile.lef $(foreach corner,ss tt ff,build/ns_tile/ns_tile_$(corner).lib)
+
+# A stage reruns when the hash of its inputs changes. The hash file is
+# rewritten only then, so file dates alone never start a stage.
+define hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) level, $(2) log name, $(3) command
+run = start=$$(date +%s); \
+	LEVEL=$(1) SDC=$(call sdc_file,$(1)) QT_QPA_PLATFORM=offscreen $(3) 2>&1 | tee build/$(1)/logs/$(2).log; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/run_times.txt
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+build/$(1)/1_synth.hash: flow/synth.tcl flow/$(1).tcl $(DESIGN_$(1)) $(call rtl_files,$(1)) FORCE
+	$$(call hash,)
+build/$(1)/1_synth.v: build/$(1)/1_synth.hash
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$$(call run,$(1),1_synth,RTL_FILES="$(call rtl_files,$(1))" yosys -c flow/synth.tcl)
+
+build/$(1)/2_floorplan.hash: flow/setup.tcl flow/$(1).tcl flow/floorplan_$(1).tcl build/$(1)/1_synth.v $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.hash
+	$$(call run,$(1),2_floorplan,openroad -no_init -exit flow/floorplan_$(1).tcl)
+
+build/$(1)/3_scan.hash: flow/setup.tcl flow/$(1).tcl flow/scan_swap.tcl build/$(1)/2_floorplan.odb FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/3_scan.odb: build/$(1)/3_scan.hash
+	$$(call run,$(1),3_scan,openroad -no_init -exit flow/scan_swap.tcl)
+
+build/$(1)/4_pdn.hash: flow/setup.tcl flow/$(1).tcl flow/pdn_$(1).tcl build/$(1)/3_scan.odb FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/4_pdn.odb: build/$(1)/4_pdn.hash
+	$$(call run,$(1),4_pdn,openroad -no_init -exit flow/pdn_$(1).tcl)
+
+build/$(1)/5_1_place_global.hash: flow/setup.tcl flow/$(1).tcl flow/place_global.tcl build/$(1)/4_pdn.odb $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/5_1_place_global.odb: build/$(1)/5_1_place_global.hash
+	$$(call run,$(1),5_1_place_global,openroad -no_init -exit flow/place_global.tcl)
+
+build/$(1)/5_2_place.hash: flow/setup.tcl flow/$(1).tcl flow/place_detail.tcl flow/report_place.tcl build/$(1)/5_1_place_global.odb $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/5_2_place.odb: build/$(1)/5_2_place.hash
+	$$(call run,$(1),5_2_place,openroad -no_init -exit flow/place_detail.tcl)
+
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+scan-$(1): build/$(1)/3_scan.odb
+pdn-$(1): build/$(1)/4_pdn.odb
+place_global-$(1): build/$(1)/5_1_place_global.odb
+place-$(1): build/$(1)/5_2_place.odb
+endef
+
+# the top also reads the tile's views and its placed area
+$(eval $(call level_rules,ns_tile,))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt))
+
+# tile views, one session for each corner
+build/ns_tile/6_abstract.hash: flow/setup.tcl flow/ns_tile.tcl flow/abstract.tcl build/ns_tile/5_2_place.odb $(call sdc_files,ns_tile) FORCE
+	$(call hash,$(THREADS))
+build/ns_tile/ns_tile_%.lib: build/ns_tile/6_abstract.hash
+	$(call run,ns_tile,6_abstract_$*,CORNER=$(shell echo $* | tr a-z A-Z) openroad -no_init -exit flow/abstract.tcl)
+build/ns_tile/ns_tile.lef: build/ns_tile/ns_tile_ss.lib
+	@test -s $@
+
+.PHONY: abstract-ns_tile ci-flow
+abstract-ns_tile: $(abstract_views)
+
+ci-flow: build/ns_tile/5_1_place_global.odb
+	$(call run,ns_tile,ci_check,openroad -no_init -exit flow/ci_check.tcl)
+
+# model tests, and the checks that CI runs on every landing
+.PHONY: model ci
+model:
+	python3 model/test_model.py
+
+ci:
+	bash scripts/ci.sh

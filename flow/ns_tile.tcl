@@ -1,0 +1,28 @@
+set design ns_tile
+set clock_period 1176
+set blackboxes {}
+set macro_masters {fakeram_256x128}
+
+# floorplan
+set utilization 0.58
+# Repair at placement adds about 6% to the cell area, so the core is sized
+# for the placed design.
+set repair_growth 1.06
+set aspect 1.25
+set core_margin 1.08
+set macro_halo 2.0
+
+# routing
+set signal_layers {M2 M6}
+set pin_layer M5
+set supply_pin_layer M6
+
+# power grid
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# placement
+set place_density 0.70
+set loop_from {u_engine/u_accumulator/result* u_engine/u_accumulator/target_held* u_engine/u_accumulator/bypass_held*}
+set loop_to {u_engine/u_accumulator/result* u_engine/u_register_file/*}

@@ -1,0 +1,100 @@
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+proc corner_libraries {corner} {
+  global platform
+  set files {}
+  foreach vt {R L SL} {
+    foreach group {AO_VT_C_nldm_211120.lib.gz INVBUF_VT_C_nldm_220122.lib.gz OA_VT_C_nldm_211120.lib.gz
+                   SEQ_VT_C_nldm_220123.lib SIMPLE_VT_C_nldm_211120.lib.gz} {
+      set name [string map [list VT ${vt}VT C $corner] $group]
+      lappend files $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  return $files
+}
+
+# the kit cells go first so that their units (ps, fF) hold for the SDC
+proc read_corner {corner} {
+  global platform macro_masters
+  source $platform/liberty_suppressions.tcl
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+  foreach master $macro_masters {
+    if {$master eq "ns_tile"} {
+      read_liberty build/ns_tile/ns_tile_[string tolower $corner].lib
+    } else {
+      read_liberty $platform/lib/NLDM/$master.lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    if {$master eq "ns_tile"} {
+      read_lef build/ns_tile/ns_tile.lef
+    } else {
+      read_lef $platform/lef/$master.lef
+    }
+  }
+}
+
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::env(SDC)]
+  set warnings [regexp -all -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {$warnings > 0 && $::env(SDC_STRICT)} {
+    error "the SDC gave $warnings warnings"
+  }
+}
+
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Unlike synthesis, the resizer may size the SDFH scan flops.
+proc dont_use_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN*}
+}
+
+# Rows are cut where a placement blockage crosses them, so that the taps and
+# end caps that follow stand only in open rows.
+proc cut_blocked_rows {} {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= [$area yMax] || [$box yMax] <= [$area yMin]
+          || [$box xMin] >= [$area xMax] || [$box xMax] <= [$area xMin]} {
+        continue
+      }
+      set name [$row getName]
+      set site [$row getSite]
+      set orient [$row getOrient]
+      set step [$site getWidth]
+      set left [$box xMin]
+      set right [$box xMax]
+      set y [$box yMin]
+      odb::dbRow_destroy $row
+      set count [expr {([$area xMin] - $left) / $step}]
+      if {$count > 0} {
+        odb::dbRow_create $block ${name}_w $site $left $y $orient HORIZONTAL $count $step
+      }
+      set start [expr {$left + (([$area xMax] - $left + $step - 1) / $step) * $step}]
+      set count [expr {($right - $start) / $step}]
+      if {$count > 0} {
+        odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $count $step
+      }
+    }
+  }
+}
