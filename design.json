@@ -11,6 +11,7 @@
     "rtl/clock_gate.sv",
     "rtl/ns_register_file.sv",
     "rtl/ns_round.sv",
+    "rtl/ns_product_sum.sv",
     "rtl/ns_engine.sv",
     "rtl/ns_transfer_queue.sv",
     "rtl/ns_trunk_sequencer.sv",

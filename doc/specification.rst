@@ -187,8 +187,10 @@ stage  work
 =====  ========================================================================
 C      coefficient word registered from the store, row selected
 R      issue: operand read (three closed 32-bit phases), or load data taken
-M1     three 18x32 products
-M2     sum of the three products
+M1     radix-4 Booth partial products of the three 18x32 products,
+       compressed together to three carry-save rows
+M2     last carry-save level and the one carry-propagate add of the
+       product sum
 M3     target phase read from the register file; a load writes its target
 A      accumulate into one phase with bypass of the previous cycle's result,
        and write-back
@@ -307,3 +309,112 @@ slot phase has its own gate.
 
 In mode ``func`` both ``scan_en`` and ``test_mode`` are 0. In mode ``shift``
 both are 1, and ``clk`` runs at 10 ns.
+
+Floorplan and clocking
+----------------------
+
+Utilization is the area of standard cells (taps included) and SRAM macros over
+the core area. At the tile that is its own cells and its coefficient store. At
+the top it is every cell and SRAM of the design, the tiles' contents included,
+because a tile's outline is not filled area. The target is 58% at the tile and
+52% at the top, with the die at 1.6:1.
+
+Tile
+~~~~
+
+The tile is hardened once and placed eight times. The coefficient store
+stands in the north-west corner, mirrored so that its pins face east. The
+lanes lie beside its pin edge, the register file and accumulator east of them,
+and the boundary registers along the south edge, where every signal pin lies
+(on M5, east end first: output bus, input bus, control). Signals route on M2 to
+M6, and M7 is left free for the top. The grid has M1 and M2 rails with M5 and
+M6 straps, and the supply pins are on M6.
+
+The outline follows from the measured cell area of the scan netlist (every
+flop counted as its scan flop), 6% for repair at placement, the taps and the
+store, at 58% and a height-to-width ratio of 1.25. The strip south of the
+store must be at least 14 um high, so that it holds taps and the boundary
+registers.
+
+Top
+~~~
+
+A band across the south edge holds the port registers in pin order, the
+feeder, the collector and the side-bus registers. A spine runs from the band to
+the north edge with the two injection buffers side by side at its foot, their
+pin edges facing a routing strip between them, the trunk store above buffer A,
+and the interface solver, step sequencer and configuration registers above
+them. The APB bridge is at the north edge. Two columns of two tiles stand on
+each side of the spine, west tiles in R0 and east tiles in MY, so that every
+tile's pins face the spine. The south-row tiles' pins face the band. The
+north-row tiles' buses cross the south-row tiles on M7 and reach their pins
+through the horizontal channel, which holds wires only. Strips under 14 um
+beside a macro (the channels, the buffer strip and the gaps beside the SRAMs)
+are covered by placement blockages, because rows there get no taps.
+
+The heights and widths are sized from the wires that cross them, at 70% of
+the tracks:
+
+==================  ====================================  ========
+strip               wires and layers                      size
+==================  ====================================  ========
+band                625 nets of one side, M4 and M6        24.84 um
+horizontal channel  266 tile signal pins, M4 and M6        10.80 um
+column channel      nothing crosses, two macro halos       2.16 um
+buffer strip        532 SRAM pins, M3, M5 and M7           11.88 um
+==================  ====================================  ========
+
+The tile row then needs a core width of 414.8 um, which at 1.6:1 leaves a band
+of 23.4 um, so the band sets the height at 2 x 111.78 + 10.80 + 24.84 =
+259.2 um and the width follows from the ratio. The spine takes the extra width
+(51.84 um). With 2.16 um margins the die is 421.632 by 263.52 um.
+
+The content of the top is 53,107 um2 (eight tiles of 4,198 um2 of cells and
+1,404.5 um2 of store, 5,050 um2 of the top's own cells and 3,170 um2 of its
+SRAMs), so this arrangement gives 49.1% at the floorplan against the 52%
+target. Reaching 52% needs about 6,000 um2 less core, that is a core height
+near 252.6 um. Because the band already sets the height, narrowing the spine
+(by stacking the buffers) alone does not help. The candidates are a band that
+also uses M2 (18.2 um would then need 53% of the M2, M4 and M6 tracks) with
+the buffers stacked to narrow the spine to about 39 um, or a horizontal
+channel reduced to its macro halos where each north-tile pin is reached by an
+M7 wire that lands on it. Both must be shown by a global route of the top
+before the outline is frozen. These figures come from run R3 in ``runs/``.
+
+Clocks
+~~~~~~
+
+``clk`` and ``pclk`` are the only clocks and nothing divides them. The top's
+``clk`` tree must allow for the tile's own insertion delay from its views, and
+the SRAM clock pins hang on the register tree, not on a separate macro tree.
+The tile closes hold with 6 ps beyond the 8 ps uncertainty, because hold
+inside a block reads worse in flat timing.
+
+Power
+~~~~~
+
+The IR-drop budget of 3% per rail is split as 2% at the top and 1% in the
+tile. SRAM power is counted at 3.0 mW for each 256x128 macro and 1.5 mW for
+the 128x64 macro. The top's IR run loads each tile instance's supply pins with
+the routed tile's power under the sustained workload, its store included, and
+fails if that figure is missing, because the tiles' current flows through the
+top's mesh. SLVT stays at or below 35% of the cells at each level.
+
+Sizes
+~~~~~
+
+==========================  =========  =========  ======================
+figure                      planned    measured   run
+==========================  =========  =========  ======================
+tile cells, synthesis       24,000     24,850     R2 (``SLOTS`` = 12)
+tile cells at 16 slots      24,000     28,255     R1
+top cells, synthesis        17,000     32,888     R3
+design cells                209,000    231,688    R2 and R3
+==========================  =========  =========  ======================
+
+Each slot adds about 750 cells to a tile, so ``SLOTS`` = 12, the lowest
+allowed, brings the tile nearest 24,000. The top is far above its planned
+17,000 cells because the interface solver (about 20,900 cells at 9 slots, of
+which 7,900 are its three lanes) is built from the tile's engine, as the
+architecture requires. The corrected planned size is about 33,000 cells for
+the top and 232,000 for the design, within the 34,000 of the top's limits.

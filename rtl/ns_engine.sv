@@ -42,13 +42,15 @@ module ns_engine #(
   logic [1:0]         m1_phase;
   logic [95:0]        m1_value;
   logic [53:0]        m1_coefficients;
+  logic [26:0][32:0]  m1_partials;
+  logic [26:0]        m1_negative;
 
   logic               m2_row;
   logic               m2_close;
   logic               m2_first;
   logic [4:0]         m2_target;
   logic [1:0]         m2_phase;
-  logic [149:0]       m2_products;
+  logic [51:0]        m2_product_sum;
 
   logic               m3_row;
   logic               m3_close;
@@ -170,7 +172,7 @@ module ns_engine #(
     m3_first <= m2_first;
     m3_target <= m2_target;
     m3_phase <= m2_phase;
-    m3_product_sum <= {{2{m2_products[49]}}, m2_products[49:0]} + {{2{m2_products[99]}}, m2_products[99:50]} + {{2{m2_products[149]}}, m2_products[149:100]};
+    m3_product_sum <= m2_product_sum;
 
     a_close <= m3_close;
     a_target <= m3_target;
@@ -187,10 +189,10 @@ module ns_engine #(
     assign phase_value = m1_value[p*32 +: 32];
 
     ns_lane u_lane (
-      .clk         (clk),
       .coefficient (m1_coefficients[p*18 +: 18]),
       .value       (phase_value),
-      .product     (m2_products[p*50 +: 50])
+      .partials    (m1_partials[p*9 +: 9]),
+      .negative    (m1_negative[p*9 +: 9])
     );
 
     // a closing load keeps the value itself, as a closed phase does
@@ -201,6 +203,14 @@ module ns_engine #(
         m1_load_value[p*56 +: 56] = {{7{phase_value[31]}}, phase_value, 17'd0} << scale;
     end
   end
+
+  // M1 and M2 sum of the lane products
+  ns_product_sum u_product_sum (
+    .clk      (clk),
+    .partials (m1_partials),
+    .negative (m1_negative),
+    .sum      (m2_product_sum)
+  );
 
   // A stage
   ns_accumulator u_accumulator (
