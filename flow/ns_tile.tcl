@@ -5,9 +5,9 @@ set macro_masters {fakeram_256x128}
 
 # floorplan
 set utilization 0.58
-# Repair at placement adds about 6% to the cell area, so the core is sized
-# for the placed design.
-set repair_growth 1.06
+# Repair at placement adds about 1% to the cell area since the multiply was
+# split over two stages (R4 in runs/), so the core is sized for 2%.
+set repair_growth 1.02
 set aspect 1.25
 set core_margin 1.08
 set macro_halo 2.0
