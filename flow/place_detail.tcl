@@ -47,6 +47,13 @@ foreach inst [$block getInsts] {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# Legalizing moves repair buffers off macros and blocked strips, which can
+# leave long nets unbuffered, so repair once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
