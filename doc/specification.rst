@@ -331,8 +331,9 @@ M6, and M7 is left free for the top. The grid has M1 and M2 rails with M5 and
 M6 straps, and the supply pins are on M6.
 
 The outline follows from the measured cell area of the scan netlist (every
-flop counted as its scan flop), 6% for repair at placement, the taps and the
-store, at 58% and a height-to-width ratio of 1.25. The strip south of the
+flop counted as its scan flop), 2% for repair at placement (1.2% was
+measured in run R4), the taps and the store, at 58% and a height-to-width
+ratio of 1.25. In run R6 this gives a die of 86.832 by 108.00 um. The strip south of the
 store must be at least 14 um high, so that it holds taps and the boundary
 registers.
 
@@ -364,22 +365,26 @@ column channel      nothing crosses, two macro halos       2.16 um
 buffer strip        532 SRAM pins, M3, M5 and M7           11.88 um
 ==================  ====================================  ========
 
-The tile row then needs a core width of 414.8 um, which at 1.6:1 leaves a band
-of 23.4 um, so the band sets the height at 2 x 111.78 + 10.80 + 24.84 =
-259.2 um and the width follows from the ratio. The spine takes the extra width
-(51.84 um). With 2.16 um margins the die is 421.632 by 263.52 um.
+The tile row then needs a core width of about 401 um, which at 1.6:1 leaves
+a band of only 22 um, so the band sets the height at 2 x 108.00 + 10.80 +
+24.84 = 251.64 um and the width follows from the ratio (405.216 um). The
+spine takes the extra width (53.57 um, against 49.3 um for the two buffers,
+the strip and two halos). With 2.16 um margins the die is 409.536 by
+255.96 um.
 
-The content of the top is 53,107 um2 (eight tiles of 4,198 um2 of cells and
-1,404.5 um2 of store, 5,050 um2 of the top's own cells and 3,170 um2 of its
-SRAMs), so this arrangement gives 49.1% at the floorplan against the 52%
-target. Reaching 52% needs about 6,000 um2 less core, that is a core height
-near 252.6 um. Because the band already sets the height, narrowing the spine
-(by stacking the buffers) alone does not help. The candidates are a band that
-also uses M2 (18.2 um would then need 53% of the M2, M4 and M6 tracks) with
-the buffers stacked to narrow the spine to about 39 um, or a horizontal
-channel reduced to its macro halos where each north-tile pin is reached by an
-M7 wire that lands on it. Both must be shown by a global route of the top
-before the outline is frozen. These figures come from run R3 in ``runs/``.
+The content of the top is 49,172 um2 (eight tiles of 3,735 um2 of cells and
+1,404.5 um2 of store, 4,889 um2 of the top's own cells and taps and 3,170 um2
+of its SRAMs), so this arrangement gives 48.2% at the floorplan and 48.6%
+placed, against the 52% target. Reaching 52% needs a core of about
+94,600 um2, that is a height near 243 um and a width near 389 um: the band
+and the horizontal channel together may take 27 um, and the spine 37 um.
+Because the band already sets the height, narrowing the spine (by stacking
+the buffers) alone does not help. The candidates are a horizontal channel
+reduced to its macro halos, where each north-tile pin is reached by an M7
+wire that lands on it, which leaves 22.8 um for the band (72% of its M4 and
+M6 tracks), together with stacked buffers for the narrower spine. It must be
+shown by a global route of the top before the outline is frozen. These
+figures come from run R6 in ``runs/``.
 
 Clocks
 ~~~~~~
@@ -406,15 +411,16 @@ Sizes
 ==========================  =========  =========  ======================
 figure                      planned    measured   run
 ==========================  =========  =========  ======================
-tile cells, synthesis       24,000     24,850     R2 (``SLOTS`` = 12)
 tile cells at 16 slots      24,000     28,255     R1
-top cells, synthesis        17,000     32,888     R3
-design cells                209,000    231,688    R2 and R3
+tile cells at 12 slots      24,000     23,436     R6
+top cells                   17,000     31,444     R6
+design cells                209,000    218,932    R6
 ==========================  =========  =========  ======================
 
-Each slot adds about 750 cells to a tile, so ``SLOTS`` = 12, the lowest
-allowed, brings the tile nearest 24,000. The top is far above its planned
-17,000 cells because the interface solver (about 20,900 cells at 9 slots, of
-which 7,900 are its three lanes) is built from the tile's engine, as the
-architecture requires. The corrected planned size is about 33,000 cells for
-the top and 232,000 for the design, within the 34,000 of the top's limits.
+At the first synthesis each slot added about 750 cells to a tile, so
+``SLOTS`` = 12, the lowest allowed, brought the tile nearest 24,000 (24,850).
+Splitting the multiply over two stages later took the tile to 23,436 cells.
+The top is far above its planned 17,000 cells because the interface solver
+(20,840 cells at 9 slots) is built from the tile's engine, as the
+architecture requires. The corrected planned size is about 32,000 cells for
+the top and 220,000 for the design, within the 34,000 of the top's limits.
