@@ -33,7 +33,7 @@ First review
      - Floorplan check in CI (outline 1.6:1, channels, utilization at both
        levels) on the first placed top, and the outline derivation in the
        specification.
-     - open until the first placed top
+     - open: 48.6% flat in run R6, against 52%
    * - R2
      - serious
      - The feeder sat in a 9.6 um strip between the two buffers. Rows under
@@ -42,7 +42,7 @@ First review
        placement blockage. The feeder sits in the band.
      - ``signoff run --early`` tap rule on the placed top, and the floorplan
        check (no cell in a strip under 14 um).
-     - open until the first placed top
+     - not run on the placed top yet
    * - R3
      - serious
      - Per-tile buses through per-column registers put about 1,200 wires
@@ -63,15 +63,15 @@ First review
        budget is about 1,125 cycles for either topology.
      - ``test=workload`` and ``test=chain``, each printing its step cycles,
        both at most 1,200.
-     - see ``runs/``
+     - passes in ``make ci``
    * - R5
      - serious
      - Two rows of one block a word need 288 words for 144 blocks, against
        256.
      - Two blocks in three words with a 60-bit control field, 30 bits a
        block. The generator rejects a subtree that does not fit.
-     - Model test ``test_reject_words`` and the word counts of every case.
-     - see ``model/``
+     - Model tests ``rejects_more_than_256_words`` and ``case_sizes_fit``.
+     - passes in ``make model``
    * - R6
      - minor
      - A prefetched z value and the junction voltage could reach a tile on
@@ -79,7 +79,7 @@ First review
      - The input bus of a side carries at most one transfer a cycle. Fetched
        words have priority and the junction voltage waits for a free cycle.
      - RTL assertion on each side input bus, and the bit-exact workloads.
-     - see ``runs/``
+     - passes in ``make ci``
    * - R7
      - serious
      - With synchronous resets behind the synchronizer, ``inj_ready`` was
@@ -91,7 +91,7 @@ First review
        from its synchronizer.
      - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_min`` check
        continuously that no handshake completes in reset.
-     - see ``runs/``
+     - passes in ``make ci``
    * - R8
      - serious
      - A reset of one domain alone left two copies of the configuration that
@@ -101,7 +101,7 @@ First review
        ``apb_pslverr``.
      - ``test=reset_apb`` (step completes bit-exact), ``test=reset_core``
        (reset values, error during reset, access in the first cycle after).
-     - see ``runs/``
+     - passes in ``make ci``
    * - R9
      - serious
      - A step and a coefficient load met on the injection port with no
@@ -109,23 +109,23 @@ First review
      - ``inj_kind`` on every beat, with the outcomes of
        ``doc/interface.rst`` (Requests that meet).
      - ``test=conflicts``.
-     - see ``runs/``
+     - passes in ``make ci``
    * - R10
      - serious
      - The result was rounded before the scale was applied, so it was rounded
        twice.
      - The scale sets the rounding position and W rounds once.
-     - ``test=rounding`` at exact halves for every scale, and the model test
-       of ``close``.
-     - see ``runs/``
+     - ``test=rounding`` at exact halves for scales 0 to 6, and the model test
+       ``close_rounds_exact_halves_to_even`` for every scale.
+     - passes in ``make ci``
    * - R11
      - serious
      - A node with 42 or more children can pass 2^55 and wrap.
      - The generator bounds every phase sum and lowers the scale or rejects
        the subtree.
-     - ``test=bound`` (bit-exact near the bound) and the model's rejection
-       test.
-     - see ``runs/``
+     - ``test=bound`` (bit-exact near the bound) and the model test
+       ``rejects_a_node_with_too_many_children``.
+     - passes in ``make ci``
    * - R12
      - minor
      - Four chains of about 1,000 flops cannot hold a tile at 24 slots.
@@ -141,7 +141,7 @@ First review
        through the bridge.
      - ``test=workload`` reads ``STEP_CYCLES`` and compares it with its own
        count.
-     - see ``runs/``
+     - passes in ``make ci``
    * - R14
      - minor
      - Hold inside a block reads 4 to 6 ps worse in flat timing.
@@ -152,9 +152,10 @@ First review
      - minor
      - An interface solver built from tile modules at 16 slots would take
        most of the top's area.
-     - The solver has its own slot count (12).
+     - The solver has its own slot count (9, what the trunk program needs).
      - Cell counts per unit at the first synthesis.
-     - see ``runs/``
+     - run R6: the solver is 20,840 cells, so the top is about 31,000
+       cells against a plan of 17,000. Open: corrected plan stated.
 
 Second review
 -------------
@@ -180,7 +181,7 @@ Second review
        written.
      - ``test=conflicts``: a coefficient beat pending at ``step_start`` and
        one between node beats, each step bit-exact.
-     - see ``runs/``
+     - passes in ``make ci``
    * - S2
      - serious
      - With asynchronous assertion, the synchronizer output fell inside the
@@ -191,14 +192,15 @@ Second review
      - ``test=reset_core`` and ``test=reset_min`` (no handshake in reset,
        checked from the second edge after the reset input falls), and the
        reset's synchronizer crossing in sign-off.
-     - see ``runs/``
+     - passes in ``make ci``
    * - S3
      - serious
      - The overflow bound left out the loaded value. At a shift of 24 a load
        of 0x7FFFFFFF is already 2^55 - 2^24, and one more product wraps.
      - The bound counts ``2^h`` for a sum opened by a load.
-     - Model test of the bound with the load term at scale 7, both signs.
-     - see ``model/``
+     - Model test ``rejects_a_sum_that_only_the_load_pushes_past_the_bound``
+       (scale 7, both signs).
+     - passes in ``make model``
    * - S4
      - serious
      - The top's IR-drop run saw only the top's own cells and SRAMs, not the
@@ -218,4 +220,5 @@ Second review
        side-bus registers in the band and the tiles' boundary registers. The
        tile's port budgets allow for that crossing.
      - Floorplan check (no cell in a channel), and placed timing of the top.
-     - open until the first placed top
+     - top placed in run R6 with the channels blocked; the floorplan check
+       has not run on the top yet

@@ -28,25 +28,23 @@ timing and area are those of its 16-slot placement, which was not kept.
 Bench
 -----
 
-``signoff run --only lock,design,bench,mutants`` at both levels in ``make
-ci`` on commit ``a4e9799``: all 11 runs pass, ``bench_step_cycles`` 1,131 and
-``bench_chain_step_cycles`` 1,123. Mutants: the tile's draw passed its bars
-with four survivors and the top's with three. A surviving mutant needs a
-better test, and these are open:
+``make ci`` on a clean clone of commit ``029ff40`` (12.6 minutes, 10 passed,
+0 failed): ``signoff run --only lock,design,bench,mutants`` passes at both
+levels, all 11 runs bit-exact, ``bench_step_cycles`` 1,131 and
+``bench_chain_step_cycles`` 1,123. Mutants pass their bars at both levels. A
+surviving mutant needs a better test, and these six are open:
 
-* ``rtl/ns_tile.sv:75``, ``reset_held`` stuck at 1, and the missing resets of
-  ``u_queue.count`` (``rtl/ns_transfer_queue.sv:33``) and ``fetch_tag``
-  (``rtl/ns_tile_sequencer.sv:355``). The tile's ``start`` clears the same
-  state, so no test seen so far tells them apart. A test that starts traffic
-  right after a core reset without a new ``start`` may.
-* ``rtl/ns_tile_sequencer.sv:277``, the look-ahead condition ``ahead_go``
-  stuck at 0, which only slows the window.
-* ``rtl/ns_tile_sequencer.sv:272``, ``aux[0]`` stuck at 1 in the fetch room
-  check of tile 4, and ``rtl/ns_tile_sequencer.sv:257``, the four-word count
-  compare of tile 0: no case fills a fetch queue of one buffer.
-* ``rtl/ns_engine.sv:120``, a closing row that marks all three phases of
-  tile 5's slot closed: no case reads an operand in the two cycles between its
-  phases' closes.
+* Tile draw: ``rtl/ns_tile.sv:75``, ``reset_held`` stuck at 1, and the
+  missing resets of ``u_queue.count`` (``rtl/ns_transfer_queue.sv:33``) and
+  ``fetch_tag`` (``rtl/ns_tile_sequencer.sv:355``). The tile's ``start``
+  clears the same state, so no test so far tells them apart. A test that
+  checks the tile's outputs between a core reset and the next ``start`` may.
+* Tile draw: ``rtl/ns_tile_sequencer.sv:277``, the look-ahead condition
+  ``ahead_go`` stuck at 0, which only slows the program window and moves no
+  result or cycle count that the bench checks.
+* Top draw: ``rtl/ns_tile_sequencer.sv:272``, ``aux[0]`` stuck at 1 in the
+  fetch room check of tile 4, and ``rtl/ns_tile_sequencer.sv:257``, the
+  four-word count compare of tile 0: no case fills one buffer's fetch queue.
 
 Records
 -------
