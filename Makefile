@@ -65,29 +65,78 @@ build/$(1)/5_2_place.hash: flow/setup.tcl flow/$(1).tcl flow/place_detail.tcl fl
 build/$(1)/5_2_place.odb: build/$(1)/5_2_place.hash
 	$$(call run,$(1),5_2_place,openroad -no_init -exit flow/place_detail.tcl)
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1)
+build/$(1)/6_cts.hash: flow/setup.tcl flow/$(1).tcl flow/cts.tcl flow/report_timing.tcl build/$(1)/5_2_place.odb $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/6_cts.odb: build/$(1)/6_cts.hash
+	$$(call run,$(1),6_cts,openroad -no_init -exit flow/cts.tcl)
+
+build/$(1)/7_grt.hash: flow/setup.tcl flow/$(1).tcl flow/global_route.tcl flow/report_timing.tcl build/$(1)/6_cts.odb $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/7_grt.odb: build/$(1)/7_grt.hash
+	$$(call run,$(1),7_grt,openroad -no_init -exit flow/global_route.tcl)
+
+build/$(1)/8_route.hash: flow/setup.tcl flow/$(1).tcl flow/detail_route.tcl build/$(1)/7_grt.odb FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/8_route.odb: build/$(1)/8_route.hash
+	$$(call run,$(1),8_route,openroad -no_init -exit flow/detail_route.tcl)
+
+build/$(1)/9_final.hash: flow/setup.tcl flow/$(1).tcl flow/final.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/9_final.odb: build/$(1)/9_final.hash
+	$$(call run,$(1),9_final,openroad -no_init -exit flow/final.tcl)
+build/$(1)/9_final.def build/$(1)/9_final.v build/$(1)/9_final.spef: build/$(1)/9_final.odb
+	@test -s $$@
+
+build/$(1)/9_final.gds: flow/gds.sh build/$(1)/9_final.def $(3)
+	$$(call run,$(1),9_gds,flow/gds.sh $(1) $(3))
+
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 scan-$(1): build/$(1)/3_scan.odb
 pdn-$(1): build/$(1)/4_pdn.odb
 place_global-$(1): build/$(1)/5_1_place_global.odb
 place-$(1): build/$(1)/5_2_place.odb
+cts-$(1): build/$(1)/6_cts.odb
+grt-$(1): build/$(1)/7_grt.odb
+route-$(1): build/$(1)/8_route.odb
+final-$(1): build/$(1)/9_final.odb
+gds-$(1): build/$(1)/9_final.gds
 endef
 
 # the top also reads the tile's views and its placed area
-$(eval $(call level_rules,ns_tile,))
-$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt))
+$(eval $(call level_rules,ns_tile,,))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt,build/ns_tile/9_final.gds))
 
-# tile views, one session for each corner
-build/ns_tile/6_abstract.hash: flow/setup.tcl flow/ns_tile.tcl flow/abstract.tcl build/ns_tile/5_2_place.odb $(call sdc_files,ns_tile) FORCE
-	$(call hash,$(THREADS))
-build/ns_tile/ns_tile_%.lib: build/ns_tile/6_abstract.hash
-	$(call run,ns_tile,6_abstract_$*,CORNER=$(shell echo $* | tr a-z A-Z) openroad -no_init -exit flow/abstract.tcl)
-build/ns_tile/ns_tile.lef: build/ns_tile/ns_tile_ss.lib
-	@test -s $@
+# Timing views and LEF of a level, one session for each corner. The tile's
+# views are what the top is built with.
+define view_rules
+build/$(1)/10_abstract.hash: flow/setup.tcl flow/$(1).tcl flow/abstract.tcl build/$(1)/9_final.odb build/$(1)/9_final.spef $(call sdc_files,$(1)) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/$(1)_%.lib: build/$(1)/10_abstract.hash
+	$$(call run,$(1),10_abstract_$$*,CORNER=$$(shell echo $$* | tr a-z A-Z) openroad -no_init -exit flow/abstract.tcl)
+build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
+	@test -s $$@
 
-.PHONY: abstract-ns_tile ci-flow
-abstract-ns_tile: $(abstract_views)
+# hand-off views
+build/$(1)/handoff/$(1).gds: build/$(1)/9_final.gds build/$(1)/9_final.v build/$(1)/9_final.spef build/$(1)/$(1).lef \
+    $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib) $(call sdc_files,$(1))
+	@mkdir -p $$(dir $$@)
+	cp build/$(1)/9_final.v build/$(1)/handoff/$(1).v
+	cp build/$(1)/9_final.spef build/$(1)/handoff/$(1).spef
+	cp build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib) build/$(1)/handoff/
+	cp $(call sdc_files,$(1)) build/$(1)/handoff/
+	cp build/$(1)/9_final.gds $$@
+
+.PHONY: abstract-$(1) handoff-$(1)
+abstract-$(1): build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib)
+handoff-$(1): build/$(1)/handoff/$(1).gds
+endef
+
+$(foreach level,ns_tile glomma_ns,$(eval $(call view_rules,$(level))))
+
+.PHONY: ci-flow handoff
+handoff: handoff-ns_tile handoff-glomma_ns
 
 ci-flow: build/ns_tile/5_1_place_global.odb
 	$(call run,ns_tile,ci_check,openroad -no_init -exit flow/ci_check.tcl)
@@ -99,3 +148,8 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# supply feed points at the top's bumps, for sign-off's IR check
+.PHONY: bumps
+bumps: build/glomma_ns/4_pdn.odb
+	DATABASE=$< OUT=signoff/glomma_ns.bumps.toml openroad -exit -no_init scripts/bumps.tcl

@@ -1,13 +1,14 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
 read_corner $corner
-read_db $build/5_2_place.odb
+read_db $build/9_final.odb
 
 # the SDC leaves the clock undriven for timing views
 set ::abstract_views 1
+set ::clock_tree_built 1
 read_constraints
-set_parasitics
-estimate_parasitics -placement
+read_spef $build/9_final.spef
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set name [string tolower $corner]

@@ -27,7 +27,22 @@ set m7_strap {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
 set m8_strap {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0}
 
+# scan chains by clock, as scan port bits
+set scan_chains {clk {40 41 42} pclk {43}}
+
 # placement
 set place_density 0.70
 set loop_from {u_solver/u_engine/u_accumulator/result* u_solver/u_engine/u_accumulator/target_held* u_solver/u_engine/u_accumulator/bypass_held*}
 set loop_to {u_solver/u_engine/u_accumulator/result* u_solver/u_engine/u_register_file/*}
+
+# clock tree
+set clock_layers {M4 M7}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# repair after the tree, in ps
+set setup_margin 0
+set hold_margin 3
+
+# global routing
+set layer_adjustment 0.25

@@ -22,7 +22,22 @@ set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
+# scan chains by clock, as scan port bits
+set scan_chains {clk {0 1 2 3 4}}
+
 # placement
 set place_density 0.70
 set loop_from {u_engine/u_accumulator/result* u_engine/u_accumulator/target_held* u_engine/u_accumulator/bypass_held*}
 set loop_to {u_engine/u_accumulator/result* u_engine/u_register_file/*}
+
+# clock tree
+set clock_layers {M4 M6}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# repair after the tree, in ps
+set setup_margin 0
+set hold_margin 8
+
+# global routing
+set layer_adjustment 0.25

@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_corner SS
 read_db $build/5_1_place_global.odb
 read_constraints
+free_scan_controls
 set_parasitics
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
@@ -12,38 +13,7 @@ repair_design
 repair_timing -setup -skip_last_gasp
 global_connect
 
-# Repair puts buffers along long nets, some of them on macros or blocked
-# strips, and the legalizer searches only about 27 um. Each such cell is
-# dropped straight down until it is clear, which lands it in open rows.
-set block [ord::get_db_block]
-set obstacles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend obstacles [$inst getBBox]
-  }
-}
-foreach blockage [$block getBlockages] {
-  lappend obstacles [$blockage getBBox]
-}
-foreach inst [$block getInsts] {
-  set type [[$inst getMaster] getType]
-  if {[$inst isFixed] || [[$inst getMaster] isBlock] || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set height [[$inst getMaster] getHeight]
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach box $obstacles {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
-        set y [expr {[$box yMin] - $height}]
-        set moved 1
-      }
-    }
-  }
-  $inst setLocation $x $y
-}
+settle_cells
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -9,4 +9,6 @@ set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 global_connect
 
+source flow/scan_stitch.tcl
+
 write_db $build/5_1_place_global.odb

@@ -1,5 +1,5 @@
 set level $::env(LEVEL)
-set build build/$level
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
@@ -33,6 +33,25 @@ proc read_corner {corner} {
   }
 }
 
+# repair and reports after the tree see the slow and the fast corner together
+proc read_corners {corners} {
+  global platform macro_masters
+  source $platform/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+    foreach master $macro_masters {
+      if {$master eq "ns_tile"} {
+        read_liberty -corner $corner build/ns_tile/ns_tile_[string tolower $corner].lib
+      } else {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+      }
+    }
+  }
+}
+
 proc read_physical {} {
   global platform macro_masters
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -54,6 +73,15 @@ proc read_constraints {} {
   if {$warnings > 0 && $::env(SDC_STRICT)} {
     error "the SDC gave $warnings warnings"
   }
+}
+
+# The flow leaves scan_en free, so that shift paths get hold repair too.
+# Sign-off's modes hold both controls by case analysis, so their own paths
+# are never timed there, and the flow does not time them either.
+proc free_scan_controls {} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  set_false_path -from $controls
 }
 
 proc set_parasitics {} {
@@ -96,5 +124,46 @@ proc cut_blocked_rows {} {
         odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $count $step
       }
     }
+  }
+}
+
+# Repair and the tree builder put buffers along nets and at ports, some of
+# them outside the core, on macros or on blocked strips, and the legalizer
+# searches only about 27 um. Each such cell is moved into the core and then
+# dropped straight down until it is clear, which lands it in open rows.
+proc settle_cells {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstacles [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend obstacles [$blockage getBBox]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$inst isFixed] || [$master isBlock] || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $obstacles {
+        if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+          set y [expr {[$box yMin] - $height}]
+          set moved 1
+        }
+      }
+    }
+    $inst setLocation $x $y
   }
 }

@@ -1,11 +1,11 @@
-include = "signoff/glomma_ns.limits.toml"
+include = ["signoff/glomma_ns.limits.toml", "signoff/glomma_ns.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/glomma_ns/1_synth.v"
-odb = "build/glomma_ns/6_final.odb"
-gds = "build/glomma_ns/6_final.gds"
+odb = "build/glomma_ns/9_final.odb"
+gds = "build/glomma_ns/9_final.gds"
 
 [[timing.port]]
 name = ["inj_*", "volt_*"]
@@ -53,7 +53,7 @@ sdc = ["constraints/glomma_ns.shift.sdc"]
 [[macro]]
 name = "ns_tile"
 lef = "build/ns_tile/ns_tile.lef"
-gds = "build/ns_tile/6_final.gds"
+gds = "build/ns_tile/9_final.gds"
 lib = { slow = "build/ns_tile/ns_tile_ss.lib", typical = "build/ns_tile/ns_tile_tt.lib", fast = "build/ns_tile/ns_tile_ff.lib" }
 
 [[macro]]

@@ -3,8 +3,8 @@ design = "designs/ns_tile.json"
 
 [files]
 synth = "build/ns_tile/1_synth.v"
-odb = "build/ns_tile/6_final.odb"
-gds = "build/ns_tile/6_final.gds"
+odb = "build/ns_tile/9_final.odb"
+gds = "build/ns_tile/9_final.gds"
 
 [[timing.port]]
 name = "*"

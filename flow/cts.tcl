@@ -1,0 +1,122 @@
+source flow/setup.tcl
+read_corners {SS FF}
+read_db $build/5_2_place.odb
+read_constraints
+free_scan_controls
+set_parasitics
+dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well apart from the registers that they talk to. Their clock pins are taken
+# off the tree and later hung on the leaf nearest each of them.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match fakeram* $master]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# leaves are the tree's nets that clock registers directly
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+                && [regexp {^(SDFH|DFFH|ICG)} [$master getName]]}]
+}
+
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[is_register_clock $iterm]} {
+        set clocks_register 1
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {$clocks_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return {}
+}
+
+foreach entry $sram_pins {
+  lassign $entry pin root_name
+  set root [$block findNet $root_name]
+  set box [[$pin getInst] getBBox]
+  set best ""
+  set best_distance 0
+  foreach net [leaf_nets $root] {
+    set place [driver_location $net]
+    if {[llength $place] != 3} {
+      continue
+    }
+    lassign $place found x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf under $root_name for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts "[[$pin getInst] getName]/clk on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# Port budgets follow the tree's mean arrival once the tree is built, so the
+# SDC is read again.
+set ::clock_tree_built 1
+read_constraints
+free_scan_controls
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set_placement_padding -global -left 1 -right 1
+settle_cells
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+settle_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/6_cts.odb
+
+estimate_parasitics -placement
+source flow/report_timing.tcl
+report_stage cts
