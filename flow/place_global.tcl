@@ -10,5 +10,6 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 global_connect
 
 source flow/scan_stitch.tcl
+global_connect
 
 write_db $build/5_1_place_global.odb
