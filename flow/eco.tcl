@@ -5,6 +5,7 @@ read_db $build/8_route.odb
 set ::clock_tree_built 1
 read_constraints
 free_scan_controls
+set_parasitics
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_propagated_clock [all_clocks]
