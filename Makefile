@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
+.DEFAULT_GOAL := handoff
 FLOW_HOME ?= /opt/orfs/flow
 SDC_STRICT ?= 1
 export FLOW_HOME THREADS SDC_STRICT
@@ -80,12 +81,7 @@ build/$(1)/8_route.hash: flow/setup.tcl flow/$(1).tcl flow/detail_route.tcl buil
 build/$(1)/8_route.odb: build/$(1)/8_route.hash
 	$$(call run,$(1),8_route,openroad -no_init -exit flow/detail_route.tcl)
 
-build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl flow/extract.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
-	$$(call hash,$(THREADS))
-build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
-	$$(call run,$(1),8_eco,openroad -no_init -exit flow/eco.tcl)
-
-build/$(1)/9_final.hash: flow/setup.tcl flow/$(1).tcl flow/final.tcl flow/extract.tcl flow/report_timing.tcl build/$(1)/8_eco.odb $(call sdc_files,$(1)) $(2) FORCE
+build/$(1)/9_final.hash: flow/setup.tcl flow/$(1).tcl flow/final.tcl flow/extract.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/9_final.odb: build/$(1)/9_final.hash
 	$$(call run,$(1),9_final,openroad -no_init -exit flow/final.tcl)
@@ -95,7 +91,7 @@ build/$(1)/9_final.def build/$(1)/9_final.v build/$(1)/9_final.spef: build/$(1)/
 build/$(1)/9_final.gds: flow/gds.sh build/$(1)/9_final.def $(3)
 	$$(call run,$(1),9_gds,flow/gds.sh $(1) $(3))
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 scan-$(1): build/$(1)/3_scan.odb
@@ -105,7 +101,6 @@ place-$(1): build/$(1)/5_2_place.odb
 cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
-eco-$(1): build/$(1)/8_eco.odb
 final-$(1): build/$(1)/9_final.odb
 gds-$(1): build/$(1)/9_final.gds
 endef
@@ -159,3 +154,8 @@ ci:
 .PHONY: bumps
 bumps: build/glomma_ns/4_pdn.odb
 	DATABASE=$< OUT=signoff/glomma_ns.bumps.toml openroad -exit -no_init scripts/bumps.tcl
+
+# both levels to GDS, sign-off, and the project's own checks
+.PHONY: signoff
+signoff: handoff
+	bash scripts/signoff.sh

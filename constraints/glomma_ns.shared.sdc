@@ -50,7 +50,7 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan and test
-# Chain 51 belongs to the apb domain and shifts on pclk, so its ports are timed
+# Chain 43 belongs to the apb domain and shifts on pclk, so its ports are timed
 # against pclk. Every other chain shifts on clk.
 set core_scan_inputs [get_ports {scan_en test_mode}]
 set core_scan_outputs {}

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/extract.tcl
 read_corners {SS FF}
-read_db $build/8_eco.odb
+read_db $build/8_route.odb
 set ::clock_tree_built 1
 read_constraints
 free_scan_controls

@@ -1,15 +1,20 @@
-# usage: LEVEL=ns_tile DATABASE=build/ns_tile/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: LEVEL=ns_tile DATABASE=build/ns_tile/5_2_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 # the top also needs TILE_DATABASE, the tile's own placed or final database
+# STAGE=final marks a routed database, on which a check that can't run fails
 
 source [file join [file dirname [info script]] utilization.tcl]
 
 set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 set failures 0
 set tolerance_um 0.01
 
 proc report {verdict name figure} {
-  global failures
-  if {$verdict ne "PASS" && $verdict ne "NOT RUN"} {
+  global failures stage
+  if {$verdict eq "NOT RUN" && $stage eq "final"} {
+    set figure "not run on a final database: $figure"
+  }
+  if {$verdict ne "PASS" && ($verdict ne "NOT RUN" || $stage eq "final")} {
     set verdict FAIL
     incr failures
   }
@@ -119,11 +124,25 @@ source flow/$level.tcl
 
 # utilization
 set tile_database [expr {[info exists ::env(TILE_DATABASE)] ? $::env(TILE_DATABASE) : ""}]
-lassign [utilization $block $level $tile_database] percent cells macros core_area tile_count
-set target [utilization_target $level]
-judge [expr {abs($percent - $target) <= 2.0}] utilization \
-  [format "%.1f%% (%.0f um2 of cells, %.0f um2 of macros, %score %.0f um2; target %.0f +-2)" \
-     $percent $cells $macros [expr {$tile_count ? "$tile_count tiles counted flat, " : ""}] $core_area $target]
+if {[catch {utilization $block $level $tile_database} figures]} {
+  judge 0 utilization $figures
+} else {
+  lassign $figures percent cells macros core_area tile_count
+  set target [utilization_target $level]
+  judge [expr {abs($percent - $target) <= 2.0}] utilization \
+    [format "%.1f%% (%.0f um2 of cells, %.0f um2 of macros, %score %.0f um2; target %.0f +-2)" \
+       $percent $cells $macros [expr {$tile_count ? "$tile_count tiles counted flat, " : ""}] $core_area $target]
+}
+
+# slvt share
+if {[catch {slvt_share $block $level $tile_database} figures]} {
+  judge 0 slvt_share $figures
+} else {
+  lassign $figures share slvt cells tile_count
+  judge [expr {$cells > 0 && $share <= [slvt_limit]}] slvt_share \
+    [format "%.1f%% (%d of %d cells%s; at most %.0f%%)" $share $slvt $cells \
+       [expr {$tile_count ? ", $tile_count tiles counted flat" : ""}] [slvt_limit]]
+}
 
 # keep-out strips beside macros
 set obstacles {}
@@ -213,8 +232,9 @@ foreach bterm [$block getBTerms] {
   if {$side ne $wanted} {
     lappend misplaced "$name ($side, not $wanted)"
   }
-  if {$level eq "glomma_ns" && $side eq "south"} {
-    lappend south [list [expr {($x0 + $x1) / 2.0}] $name]
+  if {$side eq "south"} {
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    lappend south [list [expr {($x0 + $x1) / 2.0}] $name $layer]
   }
 }
 judge [expr {[llength $misplaced] == 0}] pin_sides \
@@ -236,6 +256,31 @@ if {$level eq "glomma_ns"} {
   }
   judge [expr {$first eq ""}] pin_order \
     "[llength $placed] south pins against [llength $committed] in constraints/south_pins.txt[expr {$first ne "" ? ": $first" : ""}]"
+} else {
+  # from the east end: output bus, input bus, then control, all on M5
+  set out_of_order {}
+  set group 0
+  set previous ""
+  foreach pin [lsort -real -decreasing -index 0 $south] {
+    lassign $pin x name layer
+    if {[regexp {^out_(valid|kind|node|data)} $name]} {
+      set pin_group 0
+    } elseif {[regexp {^in_(valid|kind|addr|data)} $name]} {
+      set pin_group 1
+    } else {
+      set pin_group 2
+    }
+    if {$pin_group < $group} {
+      lappend out_of_order "$name west of $previous"
+    }
+    set group $pin_group
+    set previous $name
+    if {$layer ne "M5"} {
+      lappend out_of_order "$name on $layer"
+    }
+  }
+  judge [expr {[llength $out_of_order] == 0}] pin_order \
+    "[llength $out_of_order] of [llength $south] south pins out of order or off M5[expr {[llength $out_of_order] ? ": [some $out_of_order]" : ""}]"
 }
 
 # macro orientation
@@ -307,6 +352,44 @@ set layers {ns_tile {M2 M6} glomma_ns {M2 M7}}
 judge [expr {$signal_layers eq [dict get $layers $level]}] layers \
   "signal_layers {$signal_layers} in flow/$level.tcl (required {[dict get $layers $level]})"
 
+# Every layer that a signal wire or via touches is counted, power and ground
+# aside, which have special wires only.
+set highest [lindex [dict get $layers $level] 1]
+set limit [[[ord::get_db_tech] findLayer $highest] getRoutingLevel]
+set routed 0
+set above {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
+    continue
+  }
+  incr routed
+  set top 0
+  set top_name ""
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+      set top [$layer getRoutingLevel]
+      set top_name [$layer getName]
+    }
+  }
+  if {$top > $limit} {
+    lappend above "[$net getName] ($top_name)"
+  }
+}
+if {$routed == 0} {
+  report "NOT RUN" wires "no signal net is routed in this database"
+} else {
+  judge [expr {[llength $above] == 0}] wires \
+    "[llength $above] of $routed routed signal nets reach above $highest[expr {[llength $above] ? ": [some $above]" : ""}]"
+}
+
 # scan flops and clock gates
 set plain {}
 set flops 0
@@ -341,32 +424,29 @@ judge [expr {[llength $loose_gates] == 0}] gate_enables \
   "[llength $loose_gates] of $gates clock gates have SE off scan_en[expr {[llength $loose_gates] ? ": [some $loose_gates]" : ""}]"
 
 # scan chains
-set tied 0
-foreach instance $scan_flops {
-  set input [$instance findITerm SI]
-  set driver [driver_of [$input getNet]]
-  if {$driver eq "" || [lindex $driver 0] eq "iterm" && [string match TIE* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
-    incr tied
+proc scan_index {name} {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} {
+    return -1
   }
+  return $index
 }
-if {[llength $scan_flops] == 0} {
-  report "NOT RUN" chains "the database holds no scan flops, so no chain is stitched yet"
-} elseif {$tied == [llength $scan_flops]} {
-  report "NOT RUN" chains "the chains are not stitched in this database (every SI is tied or open)"
-} elseif {$tied > 0} {
-  judge 0 chains "$tied of [llength $scan_flops] scan flops have a tied or open SI"
-} else {
+
+# Each chain is followed from its scan_in port through buffers and inverters,
+# flop by flop over SI and QN, and at the top through a tile's own chain from
+# its scan_in pin to the scan_out pin of the same number.
+proc trace_chains {block} {
+  set chains {}
   set broken {}
   set visited {}
-  set chains 0
-  set longest 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
-      continue
-    }
+  set inputs [lmap bterm [$block getBTerms] {expr {[scan_index [$bterm getName]] >= 0 && [string match scan_in* [$bterm getName]] ? $bterm : [continue]}}]
+  foreach bterm [lsort -command {apply {{a b} {expr {[scan_index [$a getName]] - [scan_index [$b getName]]}}}} $inputs] {
+    set start [$bterm getName]
+    set index [scan_index $start]
     set net [$bterm getNet]
-    set length 0
+    set flops 0
+    set tiles {}
     set clocks {}
+    set last ""
     set end ""
     while {$end eq ""} {
       set next {}
@@ -376,9 +456,9 @@ if {[llength $scan_flops] == 0} {
         if {$current eq "NULL"} {
           continue
         }
-        foreach bterm_out [$current getBTerms] {
-          if {[string match scan_out* [$bterm_out getName]]} {
-            lappend next [list port [$bterm_out getName]]
+        foreach port [$current getBTerms] {
+          if {[string match scan_out* [$port getName]]} {
+            lappend next [list port [$port getName]]
           }
         }
         foreach iterm [$current getITerms] {
@@ -386,10 +466,13 @@ if {[llength $scan_flops] == 0} {
             continue
           }
           set instance [$iterm getInst]
-          set master [[$instance getMaster] getName]
-          if {[[$iterm getMTerm] getName] eq "SI"} {
+          set master [$instance getMaster]
+          set pin [[$iterm getMTerm] getName]
+          if {[$master isBlock] && [string match scan_in* $pin]} {
+            lappend next [list tile $instance [scan_index $pin]]
+          } elseif {$pin eq "SI"} {
             lappend next [list flop $instance]
-          } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
+          } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
             foreach output [$instance getITerms] {
               if {[$output isOutputSignal]} {
                 lappend frontier [$output getNet]
@@ -399,44 +482,176 @@ if {[llength $scan_flops] == 0} {
         }
       }
       if {[llength $next] != 1} {
-        set end "[$bterm getName] branches or stops after $length flops"
-        lappend broken $end
+        set end "none"
+        lappend broken "$start [expr {[llength $next] ? "branches" : "stops"}] after $flops flops"
         break
       }
-      lassign [lindex $next 0] kind target
+      lassign [lindex $next 0] kind target pin
       if {$kind eq "port"} {
         set end $target
+        if {[scan_index $end] != $index} {
+          lappend broken "$start ends at $end"
+        }
         break
       }
-      if {[dict exists $visited [$target getName]]} {
-        lappend broken "[$bterm getName] meets [$target getName] twice"
+      set key [expr {$kind eq "tile" ? "[$target getName]/scan_in\[$pin\]" : [$target getName]}]
+      if {[dict exists $visited $key]} {
+        set end "none"
+        lappend broken "$start meets $key twice"
         break
       }
-      dict set visited [$target getName] 1
-      incr length
-      lappend clocks [source_port [[$target findITerm CLK] getNet] 1]
-      set net [[$target findITerm QN] getNet]
+      dict set visited $key 1
+      set last [list $kind $target]
+      if {$kind eq "tile"} {
+        lappend tiles [list $target $pin]
+        lappend clocks [source_port [[$target findITerm clk] getNet] 1]
+        set net [[$target findITerm "scan_out\[$pin\]"] getNet]
+      } else {
+        incr flops
+        lappend clocks [source_port [[$target findITerm CLK] getNet] 1]
+        set net [[$target findITerm QN] getNet]
+      }
     }
-    if {$length > 0} {
-      incr chains
-      set longest [expr {max($longest, $length)}]
-      if {[llength [lsort -unique $clocks]] > 1} {
-        lappend broken "[$bterm getName] mixes clocks [lsort -unique $clocks]"
-      }
+    lappend chains [dict create start $start index $index end $end flops $flops tiles $tiles clocks [lsort -unique $clocks] last $last]
+  }
+  return [list $chains $broken $visited]
+}
+
+# the cell that drives a net, behind any buffers
+proc source_cell {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [lindex $driver 0] eq "bterm"} {
+      return ""
+    }
+    set instance [[lindex $driver 1] getInst]
+    if {![regexp {^(BUF|HB)} [[$instance getMaster] getName]]} {
+      return $instance
+    }
+    set net [[first_input $instance] getNet]
+  }
+  return ""
+}
+
+proc stitch_state {scan_flops} {
+  set open 0
+  foreach instance $scan_flops {
+    set net [[$instance findITerm SI] getNet]
+    if {[driver_of $net] eq ""} {
+      incr open
+      continue
+    }
+    set source [source_cell $net]
+    if {$source ne "" && ($source eq $instance || [string match TIE* [[$source getMaster] getName]])} {
+      incr open
     }
   }
-  set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
-  if {$unchained > 0} {
-    lappend broken "$unchained scan flops are on no chain"
+  return $open
+}
+
+# Until the chains are stitched, every SI is tied, open or on its own flop's
+# QN, which is how the scan swap leaves them.
+set open [stitch_state $scan_flops]
+set stitched [expr {[llength $scan_flops] > 0 && $open == 0}]
+if {[llength $scan_flops] == 0} {
+  set reason "the database holds no scan flops"
+} elseif {$open == [llength $scan_flops]} {
+  set reason "the chains are not stitched in this database (every SI is tied, open or on its own QN)"
+} else {
+  set reason "$open of [llength $scan_flops] scan flops have a tied, open or looped SI"
+}
+if {!$stitched && $open < [llength $scan_flops]} {
+  judge 0 chains $reason
+} elseif {!$stitched} {
+  report "NOT RUN" chains $reason
+}
+
+# the tile's own chains give the length of each tile segment at the top
+set tile_lengths {}
+if {$stitched && $level eq "glomma_ns" && ![catch {tile_block $tile_database} tile]} {
+  lassign [trace_chains $tile] tile_chains
+  foreach chain $tile_chains {
+    dict set tile_lengths [dict get $chain index] [dict get $chain flops]
+  }
+}
+
+if {$stitched} {
+  lassign [trace_chains $block] chain_list broken visited
+  set longest 0
+  set through 0
+  foreach chain $chain_list {
+    set length [dict get $chain flops]
+    foreach segment [dict get $chain tiles] {
+      lassign $segment instance pin
+      incr through
+      if {[dict exists $tile_lengths $pin]} {
+        incr length [dict get $tile_lengths $pin]
+      }
+
+      # chain 5t+i of the top is chain i of tile t
+      set width [llength [lmap mterm [[$instance getMaster] getMTerms] {expr {[string match scan_in* [$mterm getName]] ? 1 : [continue]}}]]
+      regexp {(\d+)$} [$instance getName] -> tile_index
+      if {[dict get $chain index] != $tile_index * $width + $pin} {
+        lappend broken "[dict get $chain start] enters [$instance getName] at scan_in\[$pin\]"
+      }
+    }
+    set longest [expr {max($longest, $length)}]
+  }
+  set chained 0
+  foreach instance $scan_flops {
+    if {[dict exists $visited [$instance getName]]} {
+      incr chained
+    }
+  }
+  if {$chained < [llength $scan_flops]} {
+    lappend broken "[expr {[llength $scan_flops] - $chained}] scan flops are on no chain"
   }
   if {$level eq "ns_tile"} {
+    set complete [llength [lmap chain $chain_list {expr {[dict get $chain end] eq "none" ? [continue] : 1}}]]
     set wanted [expr {($flops + 999) / 1000}]
-    if {$chains != $wanted} {
-      lappend broken "$chains chains for $flops flops (wanted $wanted)"
+    if {$complete != $wanted} {
+      lappend broken "$complete whole chains for $flops flops (wanted $wanted)"
     }
   }
   judge [expr {[llength $broken] == 0}] chains \
-    "$chains chains, longest $longest flops[expr {[llength $broken] ? ": [some $broken]" : ""}]"
+    "[llength $chain_list] chains[expr {$level eq "glomma_ns" ? ", $through through tiles" : ""}], longest $longest flops[expr {$through && ![dict size $tile_lengths] ? " outside the tiles" : ""}][expr {[llength $broken] ? ": [some $broken]" : ""}]"
+
+  # one clock to a chain, and the apb domain alone on the last chain
+  set mixed {}
+  set by_clock {}
+  foreach chain $chain_list {
+    set clocks [dict get $chain clocks]
+    if {[llength $clocks] > 1 || "" in $clocks} {
+      lappend mixed "[dict get $chain start] shifts on [join [lmap clock $clocks {expr {$clock eq "" ? "an unknown clock" : $clock}}] { and }]"
+    }
+    foreach clock $clocks {
+      dict lappend by_clock $clock [dict get $chain start]
+    }
+  }
+  set last_chain [dict get [lindex $chain_list end] start]
+  if {$level eq "glomma_ns"} {
+    set apb [expr {[dict exists $by_clock pclk] ? [dict get $by_clock pclk] : {}}]
+    if {$apb ne [list $last_chain]} {
+      lappend mixed "pclk flops on [expr {[llength $apb] ? [join $apb {, }] : "no chain"}], not on $last_chain alone"
+    }
+  }
+  set summary [join [lmap {clock starts} $by_clock {expr {"[llength $starts] on [expr {$clock eq "" ? "an unknown clock" : $clock}]"}}] ", "]
+  judge [expr {[llength $mixed] == 0}] chain_clocks \
+    "$summary[expr {[llength $mixed] ? ": [some $mixed]" : ""}]"
+
+  # A synchronizer's first stage can go metastable, so no chain may end on it.
+  set ends {}
+  foreach chain $chain_list {
+    lassign [dict get $chain last] kind instance
+    if {$kind eq "flop" && [is_synchronizer $instance] && [regexp {(^|[./])stage_1([^0-9]|$)} [$instance getName]]} {
+      lappend ends "[dict get $chain start] ends on [$instance getName]"
+    }
+  }
+  judge [expr {[llength $ends] == 0}] chain_ends \
+    "[llength $ends] of [llength $chain_list] chains end on a synchronizer's first stage[expr {[llength $ends] ? ": [some $ends]" : ""}]"
+} else {
+  report "NOT RUN" chain_clocks $reason
+  report "NOT RUN" chain_ends $reason
 }
 
 puts "floorplan check of $level on $::env(DATABASE): $failures failed"

@@ -73,8 +73,8 @@ checks=$out/checks
 mkdir -p "$checks"
 
 # function
-step tile_bench signoff_verdict "PARTIAL|OPEN" signoff/ns_tile.toml --only lock,design,bench,mutants --out "$out/ns_tile_bench"
-step top_bench signoff_verdict "PARTIAL|OPEN" signoff/glomma_ns.toml --only lock,design,bench,mutants --out "$out/glomma_ns_bench"
+step tile_bench signoff_verdict "PARTIAL|OPEN" signoff/ns_tile.toml --only lock,design,bench,mutants,coverage --out "$out/ns_tile_bench"
+step top_bench signoff_verdict "PARTIAL|OPEN" signoff/glomma_ns.toml --only lock,design,bench,mutants,coverage --out "$out/glomma_ns_bench"
 
 # flow to global placement of the tile, and the top's netlist
 step tile_flow make ci-flow
@@ -87,10 +87,49 @@ step top_early signoff_verdict "PARTIAL" signoff/glomma_ns.toml --early "$top_ne
 # floorplan and scan targets
 step tile_floorplan floorplan_check ns_tile "$tile_placed"
 
+# four-state reset check on both synthesized netlists, and on a tile whose
+# out_valid flop never leaves the unknown value
+bad_four_state() {
+  python3 tests/checks/four_state_bad.py build/ns_tile/1_synth.v "$checks/four_state_bad.v" || return 1
+  if scripts/four_state.sh ns_tile "$checks/four_state_bad.v"; then
+    echo "four_state passed a tile whose out_valid stays unknown"
+    return 1
+  fi
+}
+step four_state_tile scripts/four_state.sh ns_tile build/ns_tile/1_synth.v
+step four_state_top scripts/four_state.sh glomma_ns "$top_netlist" build/ns_tile/1_synth.v
+step bad_four_state bad_four_state
+
+# scan shift through the tile's chains, and through a copy with two chains crossed
+placed_netlist=$checks/tile_placed.v
+write_netlist() {
+  echo "read_db $tile_placed
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $placed_netlist" > "$checks/write_netlist.tcl"
+  openroad -exit -no_init "$checks/write_netlist.tcl"
+}
+bad_scan_shift() {
+  NETLIST=$placed_netlist OUT=$checks/scan_shift_swap.v tclsh tests/checks/scan_shift_swap.tcl || return 1
+  if OUT=$checks/scan_shift_bad scripts/scan_shift.sh ns_tile "$checks/scan_shift_swap.v"; then
+    echo "scan_shift passed a netlist with two chains crossed"
+    return 1
+  fi
+}
+step tile_netlist write_netlist
+step tile_scan_shift env OUT=$checks/scan_shift scripts/scan_shift.sh ns_tile "$placed_netlist"
+step bad_scan_shift bad_scan_shift
+
 # each project check must fail on a bad input
 step bad_orientation bad_input turn_macro macro_orient check_floorplan
 step bad_slvt bad_input swap_slvt slvt_share check_slvt
 step bad_utilization bad_input drop_cells utilization check_utilization
+step bad_wires bad_input high_wire wires check_floorplan
+step bad_chain_order bad_input cross_chains chains check_floorplan
+step bad_chain_count bad_input join_chains chains check_floorplan
+step bad_chain_end bad_input sync_chain_end chain_ends check_floorplan
+step bad_chain_clocks bad_input mix_clocks chain_clocks check_floorplan
+step bad_gate_enable bad_input loose_gate gate_enables check_floorplan
+step bad_pin_side bad_input move_pin pin_sides check_floorplan
+step bad_pin_order bad_input swap_pins pin_order check_floorplan
 
 echo "$passed passed, $failed failed"
 if (( failed )); then

@@ -1248,6 +1248,32 @@ module glomma_ns_tb;
     reg_write(REG_SCALE, scale_word());
 
     run_step(0);
+
+    // in the forward sweep and in the back-substitution
+    reset_then_step(150, 1, 2);
+    reset_then_step(700, 3, 0);
+  endtask
+
+  // A step starts in the first cycle after the reset, so its stream-in meets any transfer that
+  // the reset left behind in a tile. The case runs at scale 0, the reset value of SCALE.
+  task automatic reset_then_step(input int delay, input int cut_step, input int next_step);
+    int serial;
+    int nodes;
+    if (scale_word() != 0)
+      fail("bench: reset_then_step needs a case at scale 0");
+    nodes = node_taken;
+    begin_step(cut_step, serial);
+    wait_nodes(nodes + BEATS);
+    wait_clk(delay);
+    if (step_finished[serial] || beats_in_step >= BEATS / 2)
+      fail($sformatf("bench: step %0d too far on for a reset %0d cycles after stream-in", cut_step, delay));
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_reset_end();
+    begin_step(next_step, serial);
+    wait_step(serial);
+    core_reset_active = 1'b0;
+    check_step_registers(serial, 1'b1);
+    reg_expect(REG_STATUS, 0, STATUS_MASK);
   endtask
 
   task automatic test_reset_apb();
