@@ -6,6 +6,8 @@ The tile's first pass from scan stitching to GDS, with the scripts of commit
 ``THREADS=8``. The design was then run through ``signoff run
 signoff/ns_tile.toml`` in full. It decided two fixes to the stitching.
 
+.. image:: img/R7_ns_tile_routed.png
+
 Clock tree and global route
 ---------------------------
 
