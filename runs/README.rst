@@ -23,14 +23,13 @@ R6   8e5ec57  both       placement    +7.1 /     0.0 /                          
                                       -0.5       -0.5                              5,251 um2   48.6%
 R7   6feca20  ns_tile    routed       -4.5       -13.8        -1.9  0         0    4,332 um2   64.0%   stitching: shared tie net
 R8   6feca20  ns_tile    trials                                                                        no ECO, adjustment 0.25
-R9   4836999  ns_tile    detailed     -3.9 *     -5.2 *       -40 * 0         7    4,094 um2   61.4% * stitching fixes
+R9   4836999  ns_tile    routed       -25.5      -112.5       -25.6 0         0    4,094 um2   61.4%   tile of record
 R10  6feca20  glomma_ns  clock tree   -215.6     -42,491      -305                                     top clock structure
 ===  =======  =========  ===========  =========  ===========  ====  ========  ===  ==========  ======  ==========================
 
 In rows with two figures the first is the tile and the second the top.
-Figures marked ``*`` are the flow's own on global-route parasitics, because
-R9's detailed routing had not finished (7 markers). R10's are the flow's
-after the clock tree, before legalization failed. R1's
+R10's figures are the flow's after the clock tree, before legalization
+failed. R1's
 timing and area are those of its 16-slot placement, which was not kept.
 
 Bench
