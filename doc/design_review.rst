@@ -132,7 +132,9 @@ First review
      - A tile has its flop count divided by 1,000, rounded up, chains.
      - Scan shift simulation through every chain, with chain lengths in its
        run record.
-     - not run yet
+     - run R9: five tile chains of 818 and 819 flops pass on the routed
+       netlist, and in ``make ci`` on the placed tile. The top's 44 chains
+       pass only on a stand-in netlist (open).
    * - R13
      - minor
      - The step cycle counter ran on ``pclk`` and crossed as a multi-bit value
@@ -147,7 +149,9 @@ First review
      - Hold inside a block reads 4 to 6 ps worse in flat timing.
      - The tile closes hold with 6 ps beyond the 8 ps uncertainty.
      - The flat timing script at FF.
-     - not run yet
+     - open: the script is written and was seen to fail on bad inputs, but
+       the top has no final netlist yet (run R10), and the tile itself
+       misses hold by 25.6 ps at FF (run R9)
    * - R15
      - minor
      - An interface solver built from tile modules at 16 slots would take
@@ -209,7 +213,9 @@ Second review
        routed tile's power under the sustained workload, its SRAM included,
        and fails if that figure is missing.
      - Top IR-drop run at sign-off.
-     - not built yet
+     - open: the tile's own run gives 10.2 mW (run R9), which sign-off
+       loads at each tile instance, and the top's bump feed points are
+       generated; the top has no routed database yet (run R10)
    * - S5
      - serious
      - A register stage for the north-row tiles' buses in the horizontal

@@ -26,7 +26,10 @@ and 7 (M3 and M4 spacing, for two passes) to none, at 9 to 16 minutes a
 pass.
 
 ``signoff run signoff/ns_tile.toml`` on the result ended in SIGNOFF FAIL,
-and every failed item is on the pending list, now with R9's figures.
+where the failed items were pending rows that no longer fail. With those
+rows removed, ``signoff run signoff/ns_tile.toml --record`` (which wrote
+``runs/signoff.csv``) gave 23 checks passed and four open, each on the
+pending list with R9's figures.
 Equivalence with the RTL and the synthesized netlist, power (10.2 mW),
 IR drop (0.18%, limit 1%), DRC, LVS, routing, crossings and the SDC checks
 passed, so the stitching fixes hold. Open::

@@ -69,6 +69,9 @@ survives:
   A full, B not full" once per tile, but always in a cycle where A is also
   popped. No case found so far overflows the queue.
 
+``signoff.csv`` holds the tile's main figures as written by ``signoff run
+signoff/ns_tile.toml --record`` on run R9.
+
 Records
 -------
 
