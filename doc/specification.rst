@@ -360,10 +360,14 @@ Top
 
 A band across the south edge holds the port registers in pin order, the
 feeder, the collector and the side-bus registers. A spine runs from the band to
-the north edge with the two injection buffers side by side at its foot, their
-pin edges facing a routing strip between them, the trunk store above buffer A,
-and the interface solver, step sequencer and configuration registers above
-them. The APB bridge is at the north edge. Two columns of two tiles stand on
+the north edge. The interface solver fills the spine's lower part, next to the
+band that it talks to. The two injection buffers stand side by side at the
+spine's head, their pin edges facing a routing strip between them, with the
+trunk store below buffer A. A strip of 14.04 um above them, at the north edge,
+holds the APB bridge, the step sequencer and the configuration registers.
+With the buffers at the spine's foot (runs R6 to R14), the solver spread along
+the band instead, and the band's horizontal wires overflowed beside the spine
+(run R15). Two columns of two tiles stand on
 each side of the spine, west tiles in R0 and east tiles in MY, so that every
 tile's pins face the spine. The south-row tiles' pins face the band. The
 north-row tiles' buses cross the south-row tiles on M7 and reach their pins

@@ -151,15 +151,18 @@ foreach tile $tiles {
   $tile setPlacementStatus FIRM
 }
 
-# injection buffers at the foot of the spine, pin edges facing the strip
-set buffer_y [expr {$south_row + 0.048}]
+# Injection buffers at the head of the spine, below a strip for the north
+# edge's logic, so that the interface solver can grow up the spine from the
+# band instead of along it. Pin edges face the strip between the buffers.
+set north_strip 14.04
+set buffer_y [expr {$bottom + floor(($top - $north_strip - $buffer_height - $bottom) / 0.27) * 0.27 + 0.048}]
 place_macro -macro_name [[lindex $buffers 0] getName] -orientation MY \
   -location [list [expr {$centre - $strip_width / 2 - $buffer_width}] $buffer_y]
 place_macro -macro_name [[lindex $buffers 1] getName] -orientation R0 \
   -location [list [expr {$centre + $strip_width / 2}] $buffer_y]
 
-# trunk store above buffer A, pins facing the solver in the spine
-set trunk_y [expr {$buffer_y + $buffer_height + 2 * $macro_halo}]
+# trunk store below buffer A, pins facing the solver in the spine
+set trunk_y [expr {$buffer_y - 2 * $macro_halo - $trunk_height}]
 place_macro -macro_name [$trunk_store getName] -orientation MY \
   -location [list [expr {$centre - $strip_width / 2 - $trunk_width}] $trunk_y]
 foreach inst [concat $buffers $trunk_store] {
@@ -182,10 +185,10 @@ block_area [expr {$right - $tile_width - $channel_width}] $south_row [expr {$rig
 set buffer_a [[lindex $buffers 0] getBBox]
 set buffer_b [[lindex $buffers 1] getBBox]
 set trunk_box [$trunk_store getBBox]
-block_area [microns [$buffer_a xMax]] $south_row [microns [$buffer_b xMin]] [microns [$buffer_b yMax]]
-block_area $spine_left $south_row [microns [$buffer_a xMin]] [microns [$trunk_box yMax]]
-block_area [microns [$buffer_b xMax]] $south_row $spine_right [microns [$buffer_b yMax]]
-block_area [microns [$trunk_box xMin]] [microns [$buffer_a yMax]] [microns [$buffer_a xMax]] [microns [$trunk_box yMin]]
+block_area [microns [$buffer_a xMax]] $buffer_y [microns [$buffer_b xMin]] [microns [$buffer_b yMax]]
+block_area $spine_left [microns [$trunk_box yMin]] [microns [$buffer_a xMin]] [microns [$buffer_a yMax]]
+block_area [microns [$buffer_b xMax]] $buffer_y $spine_right [microns [$buffer_b yMax]]
+block_area [microns [$trunk_box xMin]] [microns [$trunk_box yMax]] [microns [$buffer_a xMax]] $buffer_y
 
 # pins
 proc ports {patterns} {

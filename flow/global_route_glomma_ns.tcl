@@ -8,8 +8,15 @@ free_scan_controls
 set_parasitics
 set_wire_rc -clock -layer M5
 dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+
+# The router takes M7 over the tiles as blocked while M7 is its top layer,
+# because the tiles block M6 under it (run R15). It is therefore given M8
+# with no capacity, which leaves M7 open there and puts no wire on M8. M7
+# carries only the buses that cross the tiles, so it keeps more tracks.
+set_routing_layers -signal M2-M8 -clock [lindex $clock_layers 0]-M8
+set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+set_global_routing_layer_adjustment M7 0.1
+set_global_routing_layer_adjustment M8 1.0
 
 pin_access
 # Fifty rounds against overflow, and fifty more with the clock nets' rules
