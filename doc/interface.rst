@@ -202,6 +202,13 @@ for local node ``n`` may use only a slot of buffer ``n mod 2``. A voltage may
 not use slot ``c`` if ``out_hold`` was high at cycle ``c - 2``. Outside its
 slots ``out_valid`` is low.
 
+The boundary register delays ``rst_n`` by one edge. The tile is in reset at
+every edge from the one after ``rst_n`` is first sampled low up to the first
+edge at which it is sampled high again. At these edges the control registers
+clear, and ``start`` and ``in_valid`` are ignored. From the first of them
+until the tile takes a ``start``, ``out_valid`` and ``done`` are low. A
+``start`` at the next edge is taken.
+
 The top answers a fetch with a transfer of kind 1 carrying the request's tag,
 after a fixed delay. Fetched words of one buffer arrive in request order, but
 those of the two buffers can overtake each other, which the tag resolves. A

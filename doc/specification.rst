@@ -142,6 +142,13 @@ fetch requests. In the trunk, a load takes the equivalent of tile ``aux[2:0]``
 and waits until it has arrived, and ``load_own`` takes the target's closed
 value back to the accumulator position.
 
+A tile may queue a fetch request before its block starts. While a block that
+has queued its own request waits to issue any step but its last, the next
+block's request is queued as soon as that block has been read from the store,
+unless the waiting block writes the z that the request fetches. The early
+request still keeps the limit of four outstanding fetches and waits for room
+in its buffer's queue.
+
 A tile's coefficient word is 128 bits: row 0 in bits 53:0, row 1 in bits
 107:54, and a 20-bit field in bits 127:108. A row holds three 18-bit
 coefficients, the one for phase a of the operand in its low bits. Two blocks

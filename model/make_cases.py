@@ -106,6 +106,16 @@ def bypass_case():
     return physical_case("bypass", shapes, 23, steps=2)
 
 
+# tile 4's forward sweep fills the queue of buffer A while a fetch into that buffer waits
+def queue_case():
+    shapes = branching_shapes(11)
+    rng = random.Random(1008)
+    extend = rng.choice([0.3, 0.45, 0.55, 0.68, 0.8])
+    leaves = rng.choice([8, 12, 16, 21, 26])
+    shapes[4] = schedule.branching_shape(rng, extend=extend, max_leaves=leaves)
+    return physical_case("queue", shapes, 21, steps=1)
+
+
 def bound_case(branching):
     rng = random.Random(31)
     scale = 6
@@ -171,7 +181,7 @@ def rounding_case():
 
 def build_cases():
     branching = branching_case()
-    return [branching, chain_case(), bound_case(branching), rounding_case(), bypass_case()]
+    return [branching, chain_case(), bound_case(branching), rounding_case(), bypass_case(), queue_case()]
 
 
 # files
@@ -196,12 +206,17 @@ def write_case(case, folder, slots):
 
     for step, injections in enumerate(case.injections):
         beats = ns_model.make_beats(injections)
+        record = {}
         voltages = ns_model.run_step([program.words for program in programs], trunk.words, scales,
-                                     beats, slots, schedule.TRUNK_SLOTS)
+                                     beats, slots, schedule.TRUNK_SLOTS, record)
         if voltages != ns_model.direct_fixed(case.tiles, case.trunk, injections):
             raise ns_model.ModelError(f"{case.name} step {step}: programs and factors disagree")
         write_hex(folder / f"inject_{step}.hex", beats, 64)
         write_hex(folder / f"expect_{step}.hex", [ns_model.pack_value(value) for value in voltages], 24)
+        write_hex(folder / f"equivalent_{step}.hex",
+                  [ns_model.pack_value(value) for value in record["equivalents"]], 24)
+        write_hex(folder / f"junction_{step}.hex",
+                  [ns_model.pack_value(value) for value in record["junctions"]], 24)
     return programs, trunk
 
 

@@ -50,29 +50,67 @@ the forward sweep and in back substitution and starts a step in the first
 cycle after each reset, which must finish bit-exact.
 
 Mutants pass their bars (tile 90.0% of all and 95.0% of control mutants,
-top 93.3% and 100%). A surviving mutant needs a better test, and these six
-are open. Each was rebuilt by hand and run through the bench to find why it
-survives:
+top 93.3% and 100%). A surviving mutant needs a better test. Six were open,
+and each was rebuilt by hand and run through the benches.
 
-* Tile, ``reset_held`` stuck at 1 and ``u_queue.count`` without its reset.
-  Neither shows at the top's ports: with the first the tile runs on through
-  a reset but stalls at its next fetch because the side bus is in reset, and
-  with the second the stale queue entries go out in slots that the side bus
-  does not take until the next ``start`` realigns them. A tile-level bench
-  that checks ``out_valid`` and ``done`` between a reset and the next
-  ``start`` would see both.
-* Tile, ``fetch_tag`` without its reset. It is used only on a request, which
-  needs ``running``, which only ``start`` sets, and ``start`` clears the tag.
-  The sign-off's proof did not finish within its time, so it stays a
-  survivor.
-* Tile and top, the look-ahead fetch lost in full or for every second block.
-  This moves tile 0's ``done`` by at most 4 cycles and never the step's
-  cycle count, and the specification does not state the look-ahead's timing,
-  so no check taken from it can catch the mutant yet.
-* Top, tile 4's fetch room check reading buffer B's full flag for A's. A
-  trial case with 22 leaves under one node reached the state "fetch wanted,
-  A full, B not full" once per tile, but always in a cycle where A is also
-  popped. No case found so far overflows the queue.
+The tile now has a bench of its own, ``tb/ns_tile_tb.sv``, which
+``signoff/ns_tile.toml`` runs as an extra bench in five runs. It plays the
+top for one tile: it loads the program, answers fetches after a fixed delay,
+keeps the tile's buffer words, sends the junction voltage after the
+equivalent, and checks slots, voltages and the equivalent bit-exact against
+the model (``equivalent_S.hex`` and ``junction_S.hex`` in each case). Its
+runs at the tile, with ``signoff run signoff/ns_tile.toml --only
+bench,mutants,coverage``:
+
+=================================================  ======================================
+run                                                result
+=================================================  ======================================
+``test=program,case=branching,tile=0``             4 programs bit-exact, ``out_hold`` 30%
+``test=program,case=chain,tile=5,delay=6,seed=2``  2 programs bit-exact
+``test=program,case=queue,tile=4``                 1 program bit-exact
+``test=reset,case=branching,tile=2``               4 resets in mid-program, 5 programs
+``test=ahead,case=branching,tile=4,delay=9``       4 directed programs and 1 case program
+=================================================  ======================================
+
+The extra bench counts for mutants and coverage only until a release, where
+the design's own bench binds alone. That bench still meets the bars at the
+tile (90.0% and 95.0%).
+
+==========================================  =====  ======================================
+mutant                                      level  outcome
+==========================================  =====  ======================================
+``reset_held`` stuck at 1                   tile   caught by ``test=reset``
+``u_queue.count`` without its reset         tile   survives, changes no output
+``fetch_tag`` without its reset             tile   survives, changes no output
+look-ahead fetch lost                       tile   caught by ``test=ahead``
+look-ahead lost behind second blocks        top    survives, timing inside a tile only
+tile 4's fetch room reads buffer B's flag   top    survives, no case reaches the state
+==========================================  =====  ======================================
+
+With ``reset_held`` stuck at 1 the tile keeps the coefficient word that the
+bench offers while the tile is in reset, so the program after the reset
+hangs ("no done 4000 cycles after start"). The reset rule that the check
+rests on is now written under Tile ports in the interface. The look-ahead
+fetch is now written in the specification (Programs). The directed programs
+hold a block back on the junction voltage, which the bench sends 40 cycles
+after the equivalent, and the next block's fetch must leave before it. Both
+mutants of the look-ahead fail there ("fetch of node 1 not requested before
+the junction voltage").
+
+The two lost resets cannot be caught. After a reset ``running`` and
+``slot_armed`` are clear, so nothing is pushed or popped and no output reads
+the queue count or the tag until the next ``start``, which clears both. The
+proof does not finish in its minute, so they stay survivors.
+
+At the top, the look-ahead only moves a tile's transfers by a few cycles, and
+no rule that the documents give for the top's ports sees that. The same logic
+is caught at the tile by ``test=ahead``. For the fetch room, the new case
+``queue`` holds a tile 4 subtree that fills the queue of buffer A while a
+fetch into it waits and nothing is popped, which the tile bench reaches with
+fetches answered after 3 cycles. The mutant then overflows the queue and the
+tile never ends. The top answers later, the state is not reached there, and
+the top's bench passes on that case with the mutant. A search of about 20
+drawn subtrees at a delay of 4 found none, so the case runs at the tile only.
 
 ``signoff.csv`` holds the tile's main figures as written by ``signoff run
 signoff/ns_tile.toml --record`` on run R9.

@@ -13,6 +13,17 @@ output_pct = [0.0, 70.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+[[extra_bench]]
+top = "ns_tile_tb"
+files = ["tb/ns_tile_tb.sv"]
+plusargs = [
+  "+test=program +case=branching +tile=0",
+  "+test=program +case=chain +tile=5 +delay=6 +seed=2",
+  "+test=program +case=queue +tile=4",
+  "+test=reset +case=branching +tile=2",
+  "+test=ahead +case=branching +tile=4 +delay=9",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ns_tile.func.sdc"]
