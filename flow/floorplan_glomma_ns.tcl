@@ -161,8 +161,9 @@ place_macro -macro_name [[lindex $buffers 0] getName] -orientation MY \
 place_macro -macro_name [[lindex $buffers 1] getName] -orientation R0 \
   -location [list [expr {$centre + $strip_width / 2}] $buffer_y]
 
-# trunk store below buffer A, pins facing the solver in the spine
-set trunk_y [expr {$buffer_y - 2 * $macro_halo - $trunk_height}]
+# The trunk store stands in the solver's part of the spine, below the level
+# of the channel, so that the north tiles' buses enter the spine unhindered.
+set trunk_y [expr {$south_row + $tile_height - $macro_halo - $trunk_height}]
 place_macro -macro_name [$trunk_store getName] -orientation MY \
   -location [list [expr {$centre - $strip_width / 2 - $trunk_width}] $trunk_y]
 foreach inst [concat $buffers $trunk_store] {
@@ -186,9 +187,9 @@ set buffer_a [[lindex $buffers 0] getBBox]
 set buffer_b [[lindex $buffers 1] getBBox]
 set trunk_box [$trunk_store getBBox]
 block_area [microns [$buffer_a xMax]] $buffer_y [microns [$buffer_b xMin]] [microns [$buffer_b yMax]]
-block_area $spine_left [microns [$trunk_box yMin]] [microns [$buffer_a xMin]] [microns [$buffer_a yMax]]
+block_area $spine_left $buffer_y [microns [$buffer_a xMin]] [microns [$buffer_a yMax]]
 block_area [microns [$buffer_b xMax]] $buffer_y $spine_right [microns [$buffer_b yMax]]
-block_area [microns [$trunk_box xMin]] [microns [$trunk_box yMax]] [microns [$buffer_a xMax]] $buffer_y
+block_area $spine_left [microns [$trunk_box yMin]] [microns [$trunk_box xMin]] [microns [$trunk_box yMax]]
 
 # pins
 proc ports {patterns} {
