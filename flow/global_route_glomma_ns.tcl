@@ -18,6 +18,15 @@ set_global_routing_layer_adjustment M2-M6 $layer_adjustment
 set_global_routing_layer_adjustment M7 0.1
 set_global_routing_layer_adjustment M8 1.0
 
+# When the rounds against overflow end with overflow left, the router drops
+# one clock net's non-default rule and starts its rounds again, which did not
+# end in 50 minutes (runs R14 and R16). The rules are dropped here instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 pin_access
 # Fifty rounds against overflow, and fifty more with the clock nets' rules
 # dropped, took over 45 minutes without ending (run R14): the remaining

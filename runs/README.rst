@@ -9,32 +9,36 @@ uncertainty. Up to R6 clocks are ideal and the figures come from
 in ps. Utilization at the top is flat (every cell and SRAM of the design over
 the top's core), and in the tile it counts its own cells and store.
 
-===  =======  =========  ===========  =========  ===========  ====  ========  ===  ==========  ======  ==========================
-run  commit   level      stage        WNS (ps)   TNS (ps)     hold  overflow  DRC  cell area   util.   decided
-===  =======  =========  ===========  =========  ===========  ====  ========  ===  ==========  ======  ==========================
-R1   10bdb2b  ns_tile    synthesis    -5.4       -29.0                             4,786 um2   57.9%   ``SLOTS`` = 12
-R2   a4e9799  ns_tile    placement    -8.1       -42.7                             4,198 um2   58.0%   multiply binds the tile
-R3   a4e9799  glomma_ns  placement    -214.3     -186,636                          5,592 um2   49.5%   solver's multiply, 52% open
-R4   d24c85c  both       placement    -1.5 /     -1.9 /                            3,730 um2   55.6% / carry-save multiply
-                                      -20.2      -20.2                             5,115 um2   47.2%
-R5   8c07765  both       placement    +1.4 /     0.0 /                             3,734 um2   57.3% / repair after legalizing
-                                      -142.5     -280.1                            5,110 um2   48.4%
-R6   8e5ec57  both       placement    +7.1 /     0.0 /                             3,735 um2   57.3% / placement of record
-                                      -0.5       -0.5                              5,251 um2   48.6%
-R7   6feca20  ns_tile    routed       -4.5       -13.8        -1.9  0         0    4,332 um2   64.0%   stitching: shared tie net
-R8   6feca20  ns_tile    trials                                                                        no ECO, adjustment 0.25
-R9   4836999  ns_tile    routed       -25.5      -112.5       -25.6 0         0    4,094 um2   61.4%   tile of record
-R10  6feca20  glomma_ns  clock tree   -215.6     -42,491      -305                                     top clock structure
-R11  07e2df5  glomma_ns  clock tree   -82.8      -16,855      +1.7                 6,094 um2           top's own tree
-R12  e42c8ea  ns_tile    ECO trial    -5.1       not read     -16.8 0         0    4,097 um2   61.4%   ECO stage, own target
-R13  07e2df5  both       gatesim                                                                       checks after reset edges
-R14  07e2df5  glomma_ns  global rt.                                 160,764                            floorplan at tile pins
-===  =======  =========  ===========  =========  ===========  ====  ========  ===  ==========  ======  ==========================
+===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
+run  commit   level      stage        WNS (ps)   TNS (ps)     hold    overflow  DRC  cell area   util.     decided
+===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
+R1   10bdb2b  ns_tile    synthesis    -5.4       -29.0                               4,786 um2   57.9%     ``SLOTS`` = 12
+R2   a4e9799  ns_tile    placement    -8.1       -42.7                               4,198 um2   58.0%     multiply binds the tile
+R3   a4e9799  glomma_ns  placement    -214.3     -186,636                            5,592 um2   49.5%     solver's multiply, 52% open
+R4   d24c85c  both       placement    -1.5 /     -1.9 /                              3,730 um2   55.6% /   carry-save multiply
+                                      -20.2      -20.2                               5,115 um2   47.2%
+R5   8c07765  both       placement    +1.4 /     0.0 /                               3,734 um2   57.3% /   repair after legalizing
+                                      -142.5     -280.1                              5,110 um2   48.4%
+R6   8e5ec57  both       placement    +7.1 /     0.0 /                               3,735 um2   57.3% /   placement of record
+                                      -0.5       -0.5                                5,251 um2   48.6%
+R7   6feca20  ns_tile    routed       -4.5       -13.8        -1.9    0         0    4,332 um2   64.0%     stitching: shared tie net
+R8   6feca20  ns_tile    trials                                                                            no ECO, adjustment 0.25
+R9   4836999  ns_tile    routed       -25.5      -112.5       -25.6   0         0    4,094 um2   61.4%     tile of record
+R10  6feca20  glomma_ns  clock tree   -215.6     -42,491      -305                                         top clock structure
+R11  07e2df5  glomma_ns  clock tree   -82.8      -16,855      +1.7                   6,094 um2             top's own tree
+R12  e42c8ea  ns_tile    ECO trial    -5.1       not read     -16.8   0         0    4,097 um2   61.4%     ECO stage, own target
+R13  07e2df5  both       gatesim                                                                           checks after reset edges
+R14  07e2df5  glomma_ns  global rt.                                   160,764                              floorplan at tile pins
+R15  07e2df5  glomma_ns  global rt.                                   13,000                               M7 over tiles, band full
+R16  a06df22  glomma_ns  clock tree   -2.3       -9.0         +1.8    4,445          6,015 um2             SRAMs at the spine head
+===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
 R10's and R11's figures are the flow's after the clock tree (R10's before
 legalization failed), R12's are sign-off's on a final database made from the
-ECO's, and R14's overflow is the global router's with no rounds against it. R1's
+ECO's, R14's overflow is the global router's with no rounds against it, R15's is
+what was left after 25 to 35 rounds, and R16's timing is the flow's after
+the tree with its overflow from the global route that followed. R1's
 timing and area are those of its 16-slot placement, which was not kept.
 
 Bench
@@ -132,3 +136,5 @@ Records
 * ``R12_tile_eco.rst``
 * ``R13_gatesim_random_starts.rst``
 * ``R14_top_global_route.rst``
+* ``R15_top_route_capacity.rst``
+* ``R16_top_spine_head.rst``
