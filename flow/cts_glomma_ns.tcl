@@ -196,6 +196,100 @@ estimate_parasitics -placement
 puts [format "gated %d registers at %.1f ps, free %d at %.1f ps (SS, %d delay buffers removed)" \
   [llength $gated] [mean_arrival $gated] [llength $free] [mean_arrival $free] [llength $delay_buffers]]
 
+# A clock gate whose registers come more than 15 ps after the mean of the
+# gated registers is hung one level higher up the tree, on the net that
+# drives its present driver, until it is no longer late (four levels at
+# most). In R16 the feeder's port gate clocked its 257 registers, which
+# capture the injection inputs, 84 ps after that mean at SS and 150 ps after
+# the inputs' reference at FF, so every injection input took a chain of
+# hold buffers beside the spine (4,445 overflow at the global route).
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set gate_groups [dict create]
+foreach pin $gated {
+  set gate [gate_of $pin]
+  if {$gate ne ""} {
+    dict lappend gate_groups [$gate getName] $pin
+  }
+}
+# Registers that capture the stream and step inputs are taken 25 ps ahead
+# of that mean instead: those inputs' budgets count from the mean arrival,
+# and at FF the gated branches come later against the free ones than at SS
+# (their wires do not speed up), so a gate at the mean there still needed
+# 50 ps of hold buffers on every injection input.
+set port_captures [dict create]
+foreach path [find_timing_paths -from [get_ports {inj_valid inj_kind inj_data* volt_ready step_start}] \
+                -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  if {[lindex [split [get_full_name $pin] /] end] eq "D"} {
+    dict set port_captures [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "[dict size $port_captures] registers capture the stream and step inputs"
+
+set hoisted 0
+set gated_limit [expr {[mean_arrival $gated] + 15.0}]
+set port_limit [expr {[mean_arrival $gated] - 25.0}]
+dict for {gate_name pins} $gate_groups {
+  set gate [$block findInst $gate_name]
+  set captures 0
+  foreach pin $pins {
+    if {[dict exists $port_captures [get_full_name [get_cells -of_objects $pin]]]} {
+      incr captures
+    }
+  }
+  set hoist_limit [expr {2 * $captures > [llength $pins] ? $port_limit : $gated_limit}]
+  set levels 0
+  while {[mean_arrival $pins] > $hoist_limit && $levels < 4} {
+    set clock_input [$gate findITerm CLK]
+    set net [$clock_input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      break
+    }
+    set before [mean_arrival $pins]
+    $clock_input disconnect
+    $clock_input connect $upper
+    # a buffer left without loads goes
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set orphan [$driver getInst]
+      [$orphan findITerm A] disconnect
+      [$orphan findITerm Y] disconnect
+      odb::dbInst_destroy $orphan
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    incr levels
+    incr hoisted
+    puts [format "  %s hung one level up: %.1f -> %.1f ps (registers %.1f ps)" $gate_name $before \
+      [mean_arrival $pins] [mean_arrival $registers]]
+  }
+}
+puts [format "%d clock gate levels hoisted: gated %.1f ps, free %.1f ps" $hoisted [mean_arrival $gated] \
+  [mean_arrival $free]]
+
 # The free registers are delayed on their own leaves, in rounds of one
 # buffer each, until they meet the gated ones. A delay buffer beside each
 # leaf's registers keeps the chains short, where moving the clock gates up
