@@ -1,4 +1,7 @@
 source flow/setup.tcl
+# Detailed routing is most of the top's run, so it takes 12 threads whatever
+# THREADS says, pinned here so that the route repeats exactly.
+set_thread_count 12
 read_corners {SS FF}
 read_db $build/7_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -6,10 +9,9 @@ if {![grt::have_routes]} {
   error "the database holds no global route"
 }
 
-# Global routing ran with M8 at no capacity (see the global route), so the
-# layer range is given here as well.
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-  -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log \
+# Global routing ran with M8 at no capacity (see the global route) and left
+# no guide on it; the layer range above holds the router to M2 to M7.
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 if {![design_is_routed]} {
