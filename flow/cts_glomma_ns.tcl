@@ -558,6 +558,23 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# insert_buffer gives a new net the number of its buffer, so the two share a
+# name. The SPEF names a node by its net, and a reader then takes such a
+# node for a pin of the buffer and drops it (STA-1652 on 1,000 nodes of the
+# tree in R17's final, whose tile feed was timed without its wires). Every
+# net that shares an instance's name gets a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {![$net rename ${name}_net]} {
+      error "net $name could not be renamed"
+    }
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their buffers"
+
 write_db $build/6_cts.odb
 
 estimate_parasitics -placement
