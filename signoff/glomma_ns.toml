@@ -100,3 +100,27 @@ reason = "the access is held in pclk registers from the request until the acknow
 scheme = "qualified"
 from = ["u_config.response_data", "u_config.response_error"]
 reason = "read data and error are held in clk registers from the acknowledge until the request drops, and the bridge takes them only behind the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "volt_data[105]", "volt_data[106]", "volt_data[107]", "volt_data[108]", "volt_data[109]",
+  "volt_data[110]", "volt_data[111]", "volt_data[112]", "volt_data[113]", "volt_data[114]",
+  "volt_data[115]", "volt_data[116]", "volt_data[117]", "volt_data[118]", "volt_data[119]",
+  "volt_data[120]", "volt_data[121]", "volt_data[122]", "volt_data[123]", "volt_data[124]",
+  "volt_data[125]", "volt_data[126]", "volt_data[127]", "volt_data[233]", "volt_data[234]",
+  "volt_data[235]", "volt_data[236]", "volt_data[237]", "volt_data[238]", "volt_data[239]",
+  "volt_data[240]", "volt_data[241]", "volt_data[242]", "volt_data[243]", "volt_data[244]",
+  "volt_data[245]", "volt_data[246]", "volt_data[247]", "volt_data[248]", "volt_data[249]",
+  "volt_data[250]", "volt_data[251]", "volt_data[252]", "volt_data[253]", "volt_data[254]",
+  "volt_data[255]"
+]
+reason = "bits 127:105 of each voltage word are zero (interface, Voltage stream), so volt_data[127:105] and volt_data[255:233] are tied low"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+  "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "the APB slave ignores apb_paddr[1:0] (interface, APB), and no register field lies above bit 26 (interface, Registers), so apb_pwdata[31:27] have no load"
