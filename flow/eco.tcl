@@ -7,6 +7,13 @@ read_constraints
 free_scan_controls
 set_parasitics
 dont_use_cells
+# A level's own ECO script may set eco_hooks(before_global_route) and
+# eco_hooks(before_detailed_route) to change the routers' layers.
+proc eco_hook {name} {
+  if {[info exists ::eco_hooks($name)]} {
+    uplevel #0 $::eco_hooks($name)
+  }
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 set_propagated_clock [all_clocks]
@@ -160,6 +167,24 @@ dict for {name pins} $after {
 }
 puts "changed nets: [llength $changed]"
 
+# Nets that the detailed route left in a violation are routed again too.
+set drc_nets {}
+if {[file exists $build/reports/route_drc.rpt]} {
+  set handle [open $build/reports/route_drc.rpt]
+  foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend drc_nets $net
+    }
+  }
+  close $handle
+}
+puts "nets in the route's violations: [llength [lsort -unique $drc_nets]]"
+set changed [concat $changed $drc_nets]
+
 # Only these nets get new guides, and every other net keeps its wires.
 # Global routing then sees none of the existing wires, which the detailed
 # router works around.
@@ -171,10 +196,27 @@ foreach net [lsort -unique [concat $changed $detoured]] {
   $net clearGuides
   grt::add_net_to_route $net
 }
+# With eco_reroute_all set, every other net loses its wires too and keeps
+# its guides, and the detailed router routes the whole level again: at the
+# top, routing around the kept wires stopped on a pin without an access
+# point (DRT-1231, run R17).
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+eco_hook before_global_route
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 foreach net $detoured {
   puts [format "rerouted %s: %.1f um of guides" [$net getName] [guide_length $net]]
 }
+eco_hook before_detailed_route
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.txt
 if {![design_is_routed]} {
