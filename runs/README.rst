@@ -31,6 +31,7 @@ R13  07e2df5  both       gatesim                                                
 R14  07e2df5  glomma_ns  global rt.                                   160,764                              floorplan at tile pins
 R15  07e2df5  glomma_ns  global rt.                                   13,000                               M7 over tiles, band full
 R16  a06df22  glomma_ns  clock tree   -2.3       -9.0         +1.8    4,445          6,015 um2             SRAMs at the spine head
+R17  945fb25  glomma_ns  routed       -14.0      -20.6        -5.5    0         1    5,896 um2   52.1%     gate hoisting, net names
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -38,7 +39,10 @@ R10's and R11's figures are the flow's after the clock tree (R10's before
 legalization failed), R12's are sign-off's on a final database made from the
 ECO's, R14's overflow is the global router's with no rounds against it, R15's is
 what was left after 25 to 35 rounds, and R16's timing is the flow's after
-the tree with its overflow from the global route that followed. R1's
+the tree with its overflow from the global route that followed. R17's
+figures are sign-off's (utilization from ``scripts/check_floorplan.tcl``,
+flat); its DRC column counts the detailed router's one short, and
+sign-off's DRC deck passed. R1's
 timing and area are those of its 16-slot placement, which was not kept.
 
 Bench

@@ -47,11 +47,13 @@ for mode in func shift; do
   done
 done
 
-# scan shift through every chain, and the four-state reset check
+# scan shift through every chain, and the four-state reset check, both on
+# the final netlists
 for level in ns_tile glomma_ns; do
   check "scan_shift_$level" scripts/scan_shift.sh "$level"
-  check "four_state_$level" scripts/four_state.sh "$level"
 done
+check four_state_ns_tile scripts/four_state.sh ns_tile build/ns_tile/9_final.v
+check four_state_glomma_ns scripts/four_state.sh glomma_ns build/glomma_ns/9_final.v build/ns_tile/9_final.v
 
 cat "$summary"
 exit $failed
