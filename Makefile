@@ -86,8 +86,8 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 # An ECO on the routed database, with a level's own script where it has
 # one, run on its own: final still reads the routed database (the fourth
 # argument below) until an ECO closes its level. The tile's ECO (run R12)
-# would change the views that the top is built with, and the top's had not
-# ended when R17 was recorded.
+# would change the views that the top is built with, and the top's was
+# stopped before its end (run R17).
 build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/8_eco.odb: build/$(1)/8_eco.hash

@@ -229,9 +229,17 @@ route of the 820 changed nets around the kept wires::
 
 The script now destroys every wire, keeps the unchanged nets' guides and
 routes the whole top again. That run had 41,521 violations after its first
-round and 2,347 after its sixth, 45 minutes in, when this record was
-written; it had not ended, and the final stage reads the routed database
-of the detailed route, not the ECO's.
+round, 3,528 after its fourth and 2,234 after its seventh, 50 minutes in,
+and was stopped there to free the machine for sign-off; the final stage
+reads the routed database of the detailed route, not the ECO's.
+
+The whole run again on the same database with the configuration and
+pending rows above (``signoff run -j 8 signoff/glomma_ns.toml``)::
+
+    PASS  drc          3 of 3 items passed, 1617 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN glomma_ns (not signed off): 25 passed; open: routing, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
 Not done in this run: the top's ECO to its end, closing the slew misses
 (they need the detours gone: room at the junction of the band and the
