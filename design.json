@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=reset_min +seed=1",
       "+test=rounding",
-      "+test=bound"
+      "+test=bound",
+      "+test=queue_top"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,13 +107,13 @@ def bypass_case():
 
 
 # tile 4's forward sweep fills the queue of buffer A while a fetch into that buffer waits
-def queue_case():
+def queue_case(name, seed):
     shapes = branching_shapes(11)
-    rng = random.Random(1008)
+    rng = random.Random(seed)
     extend = rng.choice([0.3, 0.45, 0.55, 0.68, 0.8])
     leaves = rng.choice([8, 12, 16, 21, 26])
     shapes[4] = schedule.branching_shape(rng, extend=extend, max_leaves=leaves)
-    return physical_case("queue", shapes, 21, steps=1)
+    return physical_case(name, shapes, 21, steps=1)
 
 
 def bound_case(branching):
@@ -181,7 +181,10 @@ def rounding_case():
 
 def build_cases():
     branching = branching_case()
-    return [branching, chain_case(), bound_case(branching), rounding_case(), bypass_case(), queue_case()]
+    # seed 1008 reaches the full queue with fetches answered after 3 cycles, as in the tile's
+    # bench, and seed 1037 at the top's own fetch latency
+    return [branching, chain_case(), bound_case(branching), rounding_case(), bypass_case(),
+            queue_case("queue", 1008), queue_case("queue_top", 1037)]
 
 
 # files

@@ -92,7 +92,7 @@ mutant                                      level  outcome
 ``fetch_tag`` without its reset             tile   survives, changes no output
 look-ahead fetch lost                       tile   caught by ``test=ahead``
 look-ahead lost behind second blocks        top    survives, timing inside a tile only
-tile 4's fetch room reads buffer B's flag   top    survives, no case reaches the state
+tile 4's fetch room reads buffer B's flag   top    caught by ``test=queue_top``
 ==========================================  =====  ======================================
 
 With ``reset_held`` stuck at 1 the tile keeps the coefficient word that the
@@ -110,15 +110,47 @@ The two lost resets cannot be caught. After a reset ``running`` and
 the queue count or the tag until the next ``start``, which clears both. The
 proof does not finish in its minute, so they stay survivors.
 
-At the top, the look-ahead only moves a tile's transfers by a few cycles, and
-no rule that the documents give for the top's ports sees that. The same logic
-is caught at the tile by ``test=ahead``. For the fetch room, the new case
-``queue`` holds a tile 4 subtree that fills the queue of buffer A while a
-fetch into it waits and nothing is popped, which the tile bench reaches with
-fetches answered after 3 cycles. The mutant then overflows the queue and the
-tile never ends. The top answers later, the state is not reached there, and
-the top's bench passes on that case with the mutant. A search of about 20
-drawn subtrees at a delay of 4 found none, so the case runs at the tile only.
+At the top, the look-ahead changes only when a tile's fetches leave, and the
+top's ports show that only in the step's cycle count. The one rule that the
+documents give for the count is the bound of 1,200 cycles, which the bench
+now checks on every step that runs with no injection gaps and with
+``volt_ready`` high. The mutant was rebuilt by hand in tile 0 and run on the
+seven cases in ``tests/cases``. No step count moved (1,119 to 1,135 cycles),
+and tile 0's ``done`` came 0 to 4 cycles later. Tile 0 ends first, 39 to 47
+cycles before the last tile. For the mutant
+to break the bound, a case would have to make tile 0 the last to finish and
+bring a correct step within a few cycles of 1,200, which would test one
+timing rather than a rule, so no such case was drawn. The mutant stays a
+survivor at the top, and the same logic is caught at the tile by
+``test=ahead``.
+
+For the fetch room, the case ``queue`` holds a tile 4 subtree that fills the
+queue of buffer A while a fetch into it waits and nothing is popped, which
+the tile bench reaches with fetches answered after 3 cycles. At the top's own
+fetch latency that case does not reach the state. The case ``queue_top`` is
+drawn by the same generator from seed 1037 (``queue_case`` in
+``model/make_cases.py``). Seeds 1000 to 1187 were run at the top with the
+mutant rebuilt by hand. Of the 169 subtrees that ran, 11 hung the step with
+the mutant, and 1037 was the first (19 seeds were left out because their
+shape draw had not ended after 2,000 tries). The run ``test=queue_top`` runs
+one step of the case bit-exact in 1,135 cycles. With the mutant, tile 4
+pushes a fetch into the full queue, which overwrites its oldest entry, and
+the tile never ends::
+
+    BENCH FAIL queue_top: no handshake for 4000 cycles in step 0 (0 injection
+    beats waiting, 169 voltage beats taken)
+
+The top's mutants before the run ``test=queue_top`` was added (``signoff run
+signoff/glomma_ns.toml --only mutants``) and after it (``--only
+bench,mutants,coverage``, every run bit-exact, coverage 99.1% of lines and
+of branches):
+
+=======================  ===============  ===============
+top                      all mutants      control mutants
+=======================  ===============  ===============
+before                   28 of 30, 93.3%  20 of 20, 100%
+with ``test=queue_top``  29 of 30, 96.7%  20 of 20, 100%
+=======================  ===============  ===============
 
 ``signoff.csv`` holds the tile's main figures as written by ``signoff run
 signoff/ns_tile.toml --record`` on run R9.

@@ -34,6 +34,7 @@ module glomma_ns_tb;
   localparam int APB_MAX_LATENCY = 9;
   localparam int APB_TIMEOUT = 40;
   localparam int STALL_LIMIT = 4000;
+  localparam int STEP_LIMIT = 1200;
   localparam realtime PCLK_HALF = 5.0;
   localparam realtime PCLK_PHASE = 3.333;
 
@@ -765,11 +766,19 @@ module glomma_ns_tb;
              step_cycles_seen[serial], value);
   endtask
 
+  // only for steps with no injection gaps and volt_ready held high
+  task automatic check_step_limit(input int serial);
+    if (step_cycles_seen[serial] > STEP_LIMIT)
+      fail($sformatf("step %0d of %s took %0d cycles, more than %0d", step_case[serial], case_name,
+                     step_cycles_seen[serial], STEP_LIMIT));
+  endtask
+
   task automatic run_step(input int case_step);
     int serial;
     begin_step(case_step, serial);
     wait_step(serial);
     check_step_registers(serial, 1'b1);
+    check_step_limit(serial);
     reg_expect(REG_STATUS, 0, STATUS_MASK);
   endtask
 
@@ -819,6 +828,7 @@ module glomma_ns_tb;
       if (s + 1 < case_steps)
         start_step_now(s + 1, serial[s + 1]);
       check_step_registers(serial[s], 1'b1);
+      check_step_limit(serial[s]);
       if (step_cycles_seen[serial[s]] > worst)
         worst = step_cycles_seen[serial[s]];
     end
@@ -1527,6 +1537,7 @@ module glomma_ns_tb;
       "bypass": test_directed("bypass");
       "rounding": test_directed("rounding");
       "bound": test_directed("bound");
+      "queue_top": test_directed("queue_top");
       "stalls": test_stalls();
       "loads": test_loads();
       "conflicts": test_conflicts();
