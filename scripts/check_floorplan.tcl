@@ -151,48 +151,53 @@ foreach instance [$block getInsts] {
     lappend obstacles [list [$instance getName] [box_um [$instance getBBox]]]
   }
 }
-set crowded {}
-set strips 0
+# A strip runs along the part of a macro's side that faces the core edge or
+# another macro less than 14 um away, over the length that the two share.
+# A gap under one row holds no cell.
+set narrow {}
+set row_um 0.27
 foreach entry $obstacles {
   lassign $entry name box
   lassign $box x0 y0 x1 y1
-  set others [lmap other $obstacles {expr {[lindex $other 0] eq $name ? [continue] : [lindex $other 1]}}]
-  foreach side {west east south north} {
-    switch $side {
-      west  { set gap [expr {$x0 - [lindex $core 0]}] }
-      east  { set gap [expr {[lindex $core 2] - $x1}] }
-      south { set gap [expr {$y0 - [lindex $core 1]}] }
-      north { set gap [expr {[lindex $core 3] - $y1}] }
-    }
-    foreach other $others {
-      lassign $other a0 b0 a1 b1
-      set rows_overlap [expr {$b0 < $y1 - $tolerance_um && $b1 > $y0 + $tolerance_um}]
-      set columns_overlap [expr {$a0 < $x1 - $tolerance_um && $a1 > $x0 + $tolerance_um}]
-      if {$side eq "west" && $rows_overlap && $a1 <= $x0 + $tolerance_um} { set gap [expr {min($gap, $x0 - $a1)}] }
-      if {$side eq "east" && $rows_overlap && $a0 >= $x1 - $tolerance_um} { set gap [expr {min($gap, $a0 - $x1)}] }
-      if {$side eq "south" && $columns_overlap && $b1 <= $y0 + $tolerance_um} { set gap [expr {min($gap, $y0 - $b1)}] }
-      if {$side eq "north" && $columns_overlap && $b0 >= $y1 - $tolerance_um} { set gap [expr {min($gap, $b0 - $y1)}] }
-    }
-    if {$gap <= $tolerance_um || $gap >= 14.0} {
+  set west [expr {$x0 - [lindex $core 0]}]
+  set east [expr {[lindex $core 2] - $x1}]
+  set south [expr {$y0 - [lindex $core 1]}]
+  set north [expr {[lindex $core 3] - $y1}]
+  if {$west >= $row_um && $west < 14.0} { lappend narrow [list $name west $west [lindex $core 0] $y0 $x0 $y1] }
+  if {$east >= $row_um && $east < 14.0} { lappend narrow [list $name east $east $x1 $y0 [lindex $core 2] $y1] }
+  if {$south >= $row_um && $south < 14.0} { lappend narrow [list $name south $south $x0 [lindex $core 1] $x1 $y0] }
+  if {$north >= $row_um && $north < 14.0} { lappend narrow [list $name north $north $x0 $y1 $x1 [lindex $core 3]] }
+  foreach other $obstacles {
+    if {[lindex $other 0] eq $name} {
       continue
     }
-    incr strips
-    switch $side {
-      west  { set strip [list [expr {$x0 - $gap}] $y0 $x0 $y1] }
-      east  { set strip [list $x1 $y0 [expr {$x1 + $gap}] $y1] }
-      south { set strip [list $x0 [expr {$y0 - $gap}] $x1 $y0] }
-      north { set strip [list $x0 $y1 $x1 [expr {$y1 + $gap}]] }
+    lassign [lindex $other 1] a0 b0 a1 b1
+    set low [expr {max($y0, $b0)}]
+    set high [expr {min($y1, $b1)}]
+    set gap [expr {$a0 - $x1}]
+    if {$high > $low + $tolerance_um && $gap >= $row_um && $gap < 14.0} {
+      lappend narrow [list $name east $gap $x1 $low $a0 $high]
     }
-    lassign $strip s0 t0 s1 t1
-    foreach instance [$block getInsts] {
-      set master [$instance getMaster]
-      if {[$master isBlock] || [is_filler $master] || ![$instance isPlaced]} {
-        continue
-      }
-      lassign [box_um [$instance getBBox]] c0 d0 c1 d1
-      if {$c0 < $s1 - $tolerance_um && $c1 > $s0 + $tolerance_um && $d0 < $t1 - $tolerance_um && $d1 > $t0 + $tolerance_um} {
-        lappend crowded "[$instance getName] ($side of $name, strip [format %.1f $gap] um)"
-      }
+    set low [expr {max($x0, $a0)}]
+    set high [expr {min($x1, $a1)}]
+    set gap [expr {$b0 - $y1}]
+    if {$high > $low + $tolerance_um && $gap >= $row_um && $gap < 14.0} {
+      lappend narrow [list $name north $gap $low $y1 $high $b0]
+    }
+  }
+}
+set crowded {}
+set strips [llength $narrow]
+foreach strip $narrow {
+  lassign $strip name side gap s0 t0 s1 t1
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [is_filler $master] || ![$instance isPlaced]} {
+      continue
+    }
+    lassign [box_um [$instance getBBox]] c0 d0 c1 d1
+    if {$c0 < $s1 - $tolerance_um && $c1 > $s0 + $tolerance_um && $d0 < $t1 - $tolerance_um && $d1 > $t0 + $tolerance_um} {
+      lappend crowded "[$instance getName] ($side of $name, strip [format %.1f $gap] um)"
     }
   }
 }

@@ -120,6 +120,7 @@ step bad_scan_shift bad_scan_shift
 
 # each project check must fail on a bad input
 step bad_orientation bad_input turn_macro macro_orient check_floorplan
+step bad_keep_out bad_input narrow_strip keep_out check_floorplan
 step bad_slvt bad_input swap_slvt slvt_share check_slvt
 step bad_utilization bad_input drop_cells utilization check_utilization
 step bad_wires bad_input high_wire wires check_floorplan
