@@ -84,10 +84,8 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 	$$(call run,$(1),8_route,openroad -no_init -exit $(call stage_script,detail_route,$(1)))
 
 # An ECO on the routed database, with a level's own script where it has
-# one, run on its own: final still reads the routed database (the fourth
-# argument below) until an ECO closes its level. The tile's ECO (run R12)
-# would change the views that the top is built with, and the top's was
-# stopped before its end (run R17).
+# one. Final reads the database named by the fourth argument below: the
+# ECO's at both levels.
 build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
@@ -96,7 +94,7 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
 build/$(1)/9_final.hash: flow/setup.tcl flow/$(1).tcl $(call stage_script,final,$(1)) flow/extract.tcl flow/report_timing.tcl build/$(1)/$(4) $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/9_final.odb: build/$(1)/9_final.hash
-	$$(call run,$(1),9_final,openroad -no_init -exit $(call stage_script,final,$(1)))
+	$$(call run,$(1),9_final,FINAL_INPUT=$(4) openroad -no_init -exit $(call stage_script,final,$(1)))
 build/$(1)/9_final.def build/$(1)/9_final.v build/$(1)/9_final.spef: build/$(1)/9_final.odb
 	@test -s $$@
 
@@ -119,8 +117,8 @@ gds-$(1): build/$(1)/9_final.gds
 endef
 
 # the top also reads the tile's views and its placed area
-$(eval $(call level_rules,ns_tile,,,8_route.odb))
-$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt,build/ns_tile/9_final.gds,8_route.odb))
+$(eval $(call level_rules,ns_tile,,,8_eco.odb))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt,build/ns_tile/9_final.gds,8_eco.odb))
 
 # Timing views and LEF of a level, one session for each corner. The tile's
 # views are what the top is built with.

@@ -1,4 +1,7 @@
 source flow/setup.tcl
+# Detailed routing is most of a level's run, so it takes 12 threads whatever
+# THREADS says, pinned here so that the route repeats exactly.
+set_thread_count 12
 read_corners {SS FF}
 read_db $build/7_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/extract.tcl
-read_corners {SS FF}
+read_corners {SS TT FF}
 read_db $build/8_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -91,12 +91,23 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair on extracted parasitics
-repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+# a level's own ECO script may set these
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+if {![info exists eco_clock_slew]} {
+  set eco_clock_slew 1000
+}
 
-# buffers at inputs that repair left bare
-# The scan controls are held by case analysis in every mode, so they need none.
+
+# repair on extracted parasitics
+# The changed nets get new wires after repair, so slew and load are
+# repaired with 10% to spare.
+repair_design -slew_margin 10 -cap_margin 10
+
+# buffers at bare inputs
+# They go in ahead of timing repair, so that hold repair sees them. The scan
+# controls are held by case analysis in every mode, so they need none.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {scan_en test_mode}} {
@@ -112,6 +123,90 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_input -net_name eco_input_net
   }
 }
+
+# clock leaves over the slew limit
+# A leaf whose sinks see more than eco_clock_slew at SS gets a second driver
+# of the same cell on the same input net, which takes the half of the sinks
+# farther from the first. Repair then sees the new arrivals.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFFH|ICG)} [$master getName]]}]
+}
+
+proc split_leaf {net} {
+  global block
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set source [[$driver getInst] findITerm A]
+  lassign [$driver getAvgXY] found x0 y0
+  set sinks {}
+  foreach iterm [clock_sinks $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+  }
+  set sinks [lsort -real -index 1 $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  if {[llength $far] < 2} {
+    return 0
+  }
+  set name [[$driver getInst] getName]_split
+  set inst [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  set branch [odb::dbNet_create $block [$net getName]_split]
+  $branch setSigType CLOCK
+  [$inst findITerm A] connect [$source getNet]
+  [$inst findITerm Y] connect $branch
+  set sx 0
+  set sy 0
+  foreach entry $far {
+    lassign $entry iterm distance x y
+    $iterm disconnect
+    $iterm connect $branch
+    incr sx $x
+    incr sy $y
+  }
+  $inst setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $inst setPlacementStatus PLACED
+  return [llength $far]
+}
+
+set slow {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $eco_clock_slew} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $slow [$net getName]] || [dict get $slow [$net getName]] < $slew} {
+      dict set slow [$net getName] $slew
+    }
+  }
+}
+set split 0
+dict for {name worst} $slow {
+  set moved [split_leaf [$block findNet $name]]
+  if {$moved > 0} {
+    puts [format "split %s: %.1f ps at its sinks, %d sinks moved" $name $worst $moved]
+    incr split
+  }
+}
+puts "clock leaves split: $split"
+
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_last_gasp
 
 # hold endpoints that repair left
 # A buffer goes right in front of each such pin that has setup time to
@@ -196,28 +291,99 @@ foreach net [lsort -unique [concat $changed $detoured]] {
   $net clearGuides
   grt::add_net_to_route $net
 }
-# With eco_reroute_all set, every other net loses its wires too and keeps
-# its guides, and the detailed router routes the whole level again: at the
-# top, routing around the kept wires stopped on a pin without an access
-# point (DRT-1231, run R17).
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+
+# cells beside the new and moved ones
+# Kept wires of the nets on a neighbouring cell can leave one of its pins
+# without an access point, which stops the detailed route (DRT-1231, run
+# R17). Those nets lose their wires and keep their guides.
+proc cells_beside {insts margin} {
+  global block dbu
+  set pitch [expr {int(2.0 * $dbu)}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $pitch}]} {$column <= [$box xMax] / $pitch} {incr column} {
+      dict lappend buckets "[$box yMin],$column" $inst
     }
   }
+  set reach [expr {int($margin * $dbu)}]
+  set found {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    for {set column [expr {$x0 / $pitch}]} {$column <= $x1 / $pitch} {incr column} {
+      if {![dict exists $buckets "[$box yMin],$column"]} {
+        continue
+      }
+      foreach other [dict get $buckets "[$box yMin],$column"] {
+        set near [$other getBBox]
+        if {[$near xMax] >= $x0 && [$near xMin] <= $x1} {
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
 }
+
+proc release_nets {insts} {
+  set released {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        dict set released [$net getName] 1
+      }
+    }
+  }
+  return [dict size $released]
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE" && (![dict exists $placed $name]
+      || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]])} {
+    lappend moved $inst
+  }
+}
+puts "new, moved or resized cells: [llength $moved]"
+
 eco_hook before_global_route
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_eco.rpt -verbose
 foreach net $detoured {
   puts [format "rerouted %s: %.1f um of guides" [$net getName] [guide_length $net]]
 }
+puts "nets released beside them: [release_nets [cells_beside $moved 0.5]]"
+
+# detailed route
+# Where a pin is still left without an access point, the nets of its cell
+# and of the cells beside it lose their wires, and the route starts again.
+# The route takes 12 threads whatever THREADS says, so that it repeats.
+set_thread_count 12
 eco_hook before_detailed_route
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no cell for $pin: $message"
+  }
+  puts "attempt $attempt: $pin has no access point, [release_nets [cells_beside [list $inst] 2.0]] nets released"
+}
 check_antennas -report_file $build/reports/eco_antennas.txt
 if {![design_is_routed]} {
   error "the design has unrouted nets"

@@ -10,10 +10,8 @@ set eco_hooks(before_global_route) {
 }
 set eco_hooks(before_detailed_route) {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_thread_count 12
 }
-# Routing the changed nets around the kept wires stopped on a pin without an
-# access point (DRT-1231, run R17), so the whole top is routed again from
-# its guides, with the detailed route's 12 threads.
-set eco_reroute_all 1
+# setup margin and clock slew at SS, as in the tile's ECO
+set eco_setup_margin 5
+set eco_clock_slew 65
 source flow/eco.tcl

@@ -1,7 +1,8 @@
 source flow/setup.tcl
 source flow/extract.tcl
 read_corners {SS FF}
-read_db $build/8_route.odb
+# the routed database, or the ECO's, as make names it
+read_db $build/$::env(FINAL_INPUT)
 set ::clock_tree_built 1
 read_constraints
 free_scan_controls
