@@ -84,8 +84,10 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 	$$(call run,$(1),8_route,openroad -no_init -exit $(call stage_script,detail_route,$(1)))
 
 # An ECO on the routed database, with a level's own script where it has
-# one. Final reads the database named by the fourth argument below: the
-# ECO's at both levels.
+# one, run on its own. Final reads the database named by the fourth
+# argument below, the routed one at both levels, until an ECO's route ends
+# clean: the tile's stalled at 28 markers in run R18, and the top's stopped
+# in run R17.
 build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
@@ -117,8 +119,8 @@ gds-$(1): build/$(1)/9_final.gds
 endef
 
 # the top also reads the tile's views and its placed area
-$(eval $(call level_rules,ns_tile,,,8_eco.odb))
-$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt,build/ns_tile/9_final.gds,8_eco.odb))
+$(eval $(call level_rules,ns_tile,,,8_route.odb))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt,build/ns_tile/9_final.gds,8_route.odb))
 
 # Timing views and LEF of a level, one session for each corner. The tile's
 # views are what the top is built with.

@@ -295,7 +295,10 @@ foreach net [lsort -unique [concat $changed $detoured]] {
 # cells beside the new and moved ones
 # Kept wires of the nets on a neighbouring cell can leave one of its pins
 # without an access point, which stops the detailed route (DRT-1231, run
-# R17). Those nets lose their wires and keep their guides.
+# R17). Those nets lose their wires and keep their guides, where a level
+# sets eco_release_beside (um). In the tile, 437 such nets took the route
+# from 1,911 markers after its first pass (R12) to 8,870, and it stalled at
+# 28 (run R18), so by default only the cell that DRT-1231 names is freed.
 proc cells_beside {insts margin} {
   global block dbu
   set pitch [expr {int(2.0 * $dbu)}]
@@ -363,7 +366,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/co
 foreach net $detoured {
   puts [format "rerouted %s: %.1f um of guides" [$net getName] [guide_length $net]]
 }
-puts "nets released beside them: [release_nets [cells_beside $moved 0.5]]"
+if {[info exists eco_release_beside] && $eco_release_beside > 0} {
+  puts "nets released beside them: [release_nets [cells_beside $moved $eco_release_beside]]"
+}
 
 # detailed route
 # Where a pin is still left without an access point, the nets of its cell
