@@ -32,6 +32,7 @@ R14  07e2df5  glomma_ns  global rt.                                   160,764   
 R15  07e2df5  glomma_ns  global rt.                                   13,000                               M7 over tiles, band full
 R16  a06df22  glomma_ns  clock tree   -2.3       -9.0         +1.8    4,445          6,015 um2             SRAMs at the spine head
 R17  945fb25  glomma_ns  routed       -14.0      -20.6        -5.5    0         1    5,896 um2   52.1%     gate hoisting, net names
+R18  d519573  ns_tile    ECO          +10.0      0.0          +8.0    0         28   4,099 um2             ECO route stalls
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -39,7 +40,9 @@ R10's and R11's figures are the flow's after the clock tree (R10's before
 legalization failed), R12's are sign-off's on a final database made from the
 ECO's, R14's overflow is the global router's with no rounds against it, R15's is
 what was left after 25 to 35 rounds, and R16's timing is the flow's after
-the tree with its overflow from the global route that followed. R17's
+the tree with its overflow from the global route that followed. R18's timing is
+the ECO's own report after repair, and its DRC column the markers left when
+its route was stopped. R17's
 figures are sign-off's (utilization from ``scripts/check_floorplan.tcl``,
 flat); its DRC column counts the detailed router's one short, and
 sign-off's DRC deck passed. R1's
@@ -174,3 +177,5 @@ Records
 * ``R14_top_global_route.rst``
 * ``R15_top_route_capacity.rst``
 * ``R16_top_spine_head.rst``
+* ``R17_top_routed.rst``
+* ``R18_tile_eco_stalled.rst``
