@@ -56,3 +56,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 1200
+
+[[goal]]
+figure = "die_area_um2"
+max = 104825
