@@ -57,7 +57,7 @@
       "+test=conflicts",
       "+test=reset_core +verilator+rand+reset+1",
       "+test=reset_apb",
-      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=rounding",
       "+test=bound"
     ]

@@ -62,7 +62,8 @@ First review
        eight cycles in each sweep, bound by its two transfer slots, and the
        budget is about 1,125 cycles for either topology.
      - ``test=workload`` and ``test=chain``, each printing its step cycles,
-       both at most 1,200.
+       both at most 1,200. ``test=chain`` also shows from its step length
+       that operands are read six cycles after the read that completed them.
      - passes in ``make ci``
    * - R5
      - serious
@@ -195,7 +196,8 @@ Second review
        asynchronous clear, and the minimum reset lengths include their delay.
      - ``test=reset_core`` and ``test=reset_min`` (no handshake in reset,
        checked from the second edge after the reset input falls), and the
-       reset's synchronizer crossing in sign-off.
+       reset's synchronizer crossing in sign-off. ``test=reset_min`` starts
+       from a random state with a power-on reset at both minimum lengths.
      - passes in ``make ci``
    * - S3
      - serious

@@ -473,3 +473,121 @@ The top is far above its planned 17,000 cells because the interface solver
 (20,840 cells at 9 slots) is built from the tile's engine, as the
 architecture requires. The corrected planned size is about 32,000 cells for
 the top and 220,000 for the design, within the 34,000 of the top's limits.
+
+Test plan
+---------
+
+The self-checking testbench ``tb/glomma_ns_tb.sv`` reads and drives only the
+top's ports, and it compares every voltage with the reference model's. A run
+is named by its plusargs in ``design.json``. Sign-off repeats every run on the
+synthesized and the final netlists, from three random start states and from
+all ones. The runs below cover the reset cases and the two pipeline bounds of
+the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - case
+     - run
+     - what it checks
+   * - ``rst_n`` alone, in mid-traffic
+     - ``test=reset_core +verilator+rand+reset+1``
+     - ``rst_n`` is low during stream-in, the interface solve and
+       stream-out, and for 64 cycles in the forward sweep and in the
+       back-substitution. No injection, voltage or ``step_done`` handshake
+       completes while the core is in reset, APB accesses during the reset
+       end with ``apb_pslverr`` and no effect, the registers then read their
+       reset values, and the following steps are bit-exact.
+   * - ``presetn`` alone, in mid-traffic
+     - ``test=reset_apb``
+     - ``presetn`` is low during stream-in with a read in flight, while idle
+       with a write in flight, and during stream-out with a rejected write in
+       flight. ``apb_pready`` stays low in reset, the configuration keeps its
+       values, and the running step ends bit-exact.
+   * - access in the first cycle after ``rst_n``
+     - ``test=reset_core +verilator+rand+reset+1``
+     - After the resets in the forward sweep and in the back-substitution,
+       ``step_start`` is high at the third rising ``clk`` edge after
+       ``rst_n`` rises, the first at which the core is out of reset, and that
+       step is bit-exact. After every other core reset an APB access starts
+       in the first ``pclk`` cycle. It may still see the core in reset, so
+       the bench checks that its effect and read data agree with
+       ``apb_pslverr``.
+   * - access in the first cycle after ``presetn``
+     - ``test=reset_apb``, ``test=reset_min +seed=1 +verilator+rand+reset+2
+       +verilator+seed+7``
+     - An access whose setup phase is sampled at the third rising ``pclk``
+       edge after ``presetn`` rises completes without error and reads the
+       configuration as it was before the reset.
+   * - ``rst_n`` alone at its minimum length
+     - ``test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7``
+     - ``rst_n`` is low for 64 ``clk`` cycles at a random point of a step
+       that runs with random injection gaps, ``volt_ready`` stalls and APB
+       traffic. The registers then read their reset values and the next step
+       is bit-exact.
+   * - ``presetn`` alone at its minimum length
+     - same run
+     - ``presetn`` is low for 5 ``pclk`` cycles at a random point of such a
+       step. The configuration is unchanged and the step ends bit-exact.
+   * - both resets at their minimum lengths
+     - same run
+     - Both resets fall together at a random point of such a step. The
+       power-on reset of this run also holds ``presetn`` low for exactly 5
+       rising ``pclk`` edges and ``rst_n`` for exactly 64 rising ``clk``
+       edges.
+   * - from a random start state
+     - same run
+     - Every flip-flop, the register files and the SRAMs start from random
+       values, and the minimum-length power-on reset must bring the design
+       up for all 91 steps of the run. The netlist runs of sign-off add
+       three more random starts and all ones.
+   * - in each cycle of a transfer between clocks
+     - same run
+     - ``presetn`` falls in each of the 8 ``pclk`` cycles of an APB write,
+       from its setup phase to the cycle after ``apb_pready``, then both
+       resets in each of those cycles, and ``rst_n`` alone in each of the 69
+       ``clk`` cycles that the write spans. Each time the write has taken
+       effect or not as ``apb_pslverr`` reports, no access is pending when
+       ``rst_n`` rises, and the next step is bit-exact.
+   * - accumulate into one slot on consecutive cycles
+     - ``test=bypass``
+     - The bypass count described below is at least 1.
+   * - operand usable six cycles after the read that completes it
+     - ``test=chain``
+     - The six-cycle count described below is at least 1, and no step is
+       shorter than the schedule allows at six cycles.
+
+Only APB writes are swept through the reset cases. A read uses the same
+request and acknowledge handshake, and its data crosses with the
+acknowledge, so reads were not swept as well.
+
+The issue cycle of a row is not visible at the top's ports, so the two
+pipeline bounds are shown from the programs that the bench loads together
+with what the ports show.
+
+The bypass count is the number of rows that add into the same slot and phase
+as the row on the issue step before them, where the second row neither opens
+the phase nor requests a fetch and its operand was completed at least six
+issues earlier. The schedule rules give such a row no reason to wait, so it
+issues in the cycle after the first and its accumulate takes the first row's
+result from the bypass. Rows that the rules could hold are left out, so the
+count is a lower bound. The bit-exact voltages show the sums that the bypass
+formed. Run ``test=bypass`` counts 26 such rows, 13 in each of its 2 steps and
+11 of those in tile 3.
+
+For the six-cycle count the bench computes, from the programs, the shortest
+step that the schedule allows when every read of an operand waits a given
+number of cycles after the read that completed it. Every other delay is
+taken at its least: one issue a cycle from the cycle after the last node
+beat, no fetch or transfer latency, and a sent value taken six cycles after
+the row that completes it. A read that waits six cycles instead of seven
+shortens the step by at most one cycle, so the number of reads at six cycles
+is at least the bound at seven cycles minus the measured step. A read earlier
+than six cycles would take the open sum, which the bit-exact voltages rule
+out. Run ``test=chain`` measures 1,123 cycles in each step against bounds of
+1,067 cycles at six and 1,170 at seven, so at least 47 reads in each step, 94
+in all, came exactly six cycles after the read that completed their operand.
+Run ``test=chain +case=branching`` loads the branching case instead, whose
+steps are bound by the transfer slots (1,131 cycles against a bound of 944 at
+seven), and fails because they show none.

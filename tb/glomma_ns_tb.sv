@@ -96,6 +96,7 @@ module glomma_ns_tb;
   );
 
   string test_name = "workload";
+  string case_override = "";
   int seed = 1;
   real period_ns = 1.176;
   realtime clk_half = 0.588;
@@ -228,11 +229,248 @@ module glomma_ns_tb;
     return beat;
   endfunction
 
+  // program analysis
+
+  localparam int STEP_SPACE = 1024;
+  localparam int KIND_LOAD = 0;
+  localparam int KIND_ROW = 1;
+  localparam int KIND_EMPTY = 2;
+  localparam int OPERAND_BOUND = 6;
+
+  typedef struct packed {
+    logic reverse;
+    logic [5:0] aux;
+    logic norows;
+    logic [5:0] node;
+    logic [1:0] send;
+    logic close;
+    logic first;
+    logic load_own;
+    logic load;
+    logic [4:0] operand;
+    logic [4:0] target;
+  } control_t;
+
+  // steps of tile programs 0 to 7 and of the trunk (8), program p from index STEP_SPACE * p
+  control_t step_control [0:9*STEP_SPACE-1];
+  int step_kind [0:9*STEP_SPACE-1];
+  int step_row [0:9*STEP_SPACE-1];
+  int step_count [0:TRUNK];
+
+  task automatic add_block(input int source, input control_t control);
+    int base;
+    base = STEP_SPACE * source;
+    if (step_count[source] + 4 > STEP_SPACE)
+      fail($sformatf("bench: program %0d has too many steps", source));
+    if (control.load) begin
+      step_control[base + step_count[source]] = control;
+      step_kind[base + step_count[source]] = KIND_LOAD;
+      step_count[source]++;
+    end
+    if (!control.norows)
+      for (int r = 0; r < 3; r++) begin
+        step_control[base + step_count[source]] = control;
+        step_kind[base + step_count[source]] = KIND_ROW;
+        step_row[base + step_count[source]] = r;
+        step_count[source]++;
+      end
+    else if (!control.load) begin
+      step_control[base + step_count[source]] = control;
+      step_kind[base + step_count[source]] = KIND_EMPTY;
+      step_count[source]++;
+    end
+  endtask
+
+  // blocks A and B share words 3m to 3m+2, their controls are bits 29:0 and 59:30 of the fields
+  task automatic decode_programs();
+    logic [59:0] field;
+    logic [29:0] control;
+    bit ended;
+    for (int t = 0; t < TRUNK; t++) begin
+      step_count[t] = 0;
+      ended = 1'b0;
+      for (int m = 0; 3 * m + 2 < TILE_WORDS && !ended; m++) begin
+        field = {tile_image[TILE_WORDS*t + 3*m + 2][127:108], tile_image[TILE_WORDS*t + 3*m + 1][127:108],
+                 tile_image[TILE_WORDS*t + 3*m][127:108]};
+        for (int half = 0; half < 2 && !ended; half++) begin
+          control = field[30*half +: 30];
+          if (control == '0)
+            ended = 1'b1;
+          else
+            add_block(t, control_t'(control));
+        end
+      end
+      if (!ended)
+        fail($sformatf("case %s: tile %0d program has no end block", case_name, t));
+    end
+
+    step_count[TRUNK] = 0;
+    ended = 1'b0;
+    for (int k = 0; 3 * k + 2 < TRUNK_WORDS && !ended; k++) begin
+      control = {trunk_image[3*k + 2][63:54], trunk_image[3*k + 1][63:54], trunk_image[3*k][63:54]};
+      if (control == '0)
+        ended = 1'b1;
+      else
+        add_block(TRUNK, control_t'(control));
+    end
+    if (!ended)
+      fail($sformatf("case %s: the trunk program has no end block", case_name));
+  endtask
+
+  function automatic int step_phase(input int index);
+    return step_control[index].reverse ? 2 - step_row[index] : step_row[index];
+  endfunction
+
+  // the step that completes its target slot
+  function automatic bit step_closes(input int index);
+    control_t control;
+    control = step_control[index];
+    if (step_kind[index] == KIND_ROW)
+      return control.close && step_row[index] == 2;
+    return step_kind[index] == KIND_LOAD && control.close && control.norows;
+  endfunction
+
+  // Rows into one slot and phase on adjacent steps, the second neither opening the phase nor
+  // fetching, and with its operand completed at least six issues earlier. The issue rules give
+  // such a row no reason to wait, so it issues in the cycle after the first and its accumulate
+  // takes the first row's result from the bypass.
+  function automatic int bypass_pairs(input int source);
+    int base;
+    int issues;
+    int completed [0:31];
+    control_t control;
+    control_t previous;
+    int count;
+    base = STEP_SPACE * source;
+    issues = 0;
+    count = 0;
+    for (int s = 0; s < 32; s++)
+      completed[s] = -OPERAND_BOUND;
+    for (int k = 0; k < step_count[source]; k++) begin
+      control = step_control[base + k];
+      if (step_kind[base + k] == KIND_ROW && step_row[base + k] == 0 && k > 0 &&
+          step_kind[base + k - 1] == KIND_ROW) begin
+        previous = step_control[base + k - 1];
+        if (previous.target == control.target && step_phase(base + k - 1) == step_phase(base + k) &&
+            !control.first && control.aux == 6'd63 && control.operand != 5'd31 &&
+            issues - completed[control.operand] >= OPERAND_BOUND)
+          count++;
+      end
+      if (step_closes(base + k))
+        completed[control.target] = issues;
+      if (step_kind[base + k] != KIND_EMPTY)
+        issues++;
+    end
+    return count;
+  endfunction
+
+  // Earliest cycle count of a step (first node beat to last voltage beat, both counted) when every
+  // row that reads a sum completed by a row waits latency cycles after that row. Everything else
+  // is as early as it can be: one issue a cycle from the cycle after the last node beat, no fetch
+  // or transfer delay, a closed load readable in the next cycle, and a sent value taken six cycles
+  // after the row that completes it.
+  function automatic int step_bound(input int latency, input int start);
+    int ready [0:TRUNK][0:31];
+    int resume [0:TRUNK-1];
+    int clock [0:TRUNK-1];
+    int equivalent [0:TRUNK-1];
+    int junction [0:TRUNK-1];
+    int time_now;
+    int earliest;
+    int base;
+    int k;
+    int last;
+    int sent;
+    control_t control;
+    for (int p = 0; p <= TRUNK; p++)
+      for (int s = 0; s < 32; s++)
+        ready[p][s] = 0;
+    for (int t = 0; t < TRUNK; t++) begin
+      equivalent[t] = 0;
+      junction[t] = 0;
+    end
+
+    // forward sweeps, up to the first row that reads the junction voltage
+    for (int t = 0; t < TRUNK; t++) begin
+      base = STEP_SPACE * t;
+      time_now = start - 1;
+      k = 0;
+      while (k < step_count[t] && !(step_kind[base + k] == KIND_ROW && step_control[base + k].operand == 5'd31)) begin
+        control = step_control[base + k];
+        if (step_kind[base + k] != KIND_EMPTY) begin
+          earliest = time_now + 1;
+          if (step_kind[base + k] == KIND_ROW && ready[t][control.operand] > earliest)
+            earliest = ready[t][control.operand];
+          time_now = earliest;
+          if (step_closes(base + k)) begin
+            ready[t][control.target] = time_now + (step_kind[base + k] == KIND_ROW ? latency : 1);
+            if (control.send == 2'd3)
+              equivalent[t] = time_now + (step_kind[base + k] == KIND_ROW ? OPERAND_BOUND : 1);
+          end
+        end
+        k++;
+      end
+      resume[t] = k;
+      clock[t] = time_now;
+    end
+
+    // interface solve
+    base = STEP_SPACE * TRUNK;
+    time_now = start - 1;
+    for (k = 0; k < step_count[TRUNK]; k++) begin
+      control = step_control[base + k];
+      if (step_kind[base + k] != KIND_EMPTY) begin
+        earliest = time_now + 1;
+        if (step_kind[base + k] == KIND_LOAD && !control.load_own && equivalent[control.aux[2:0]] > earliest)
+          earliest = equivalent[control.aux[2:0]];
+        if (step_kind[base + k] == KIND_ROW && ready[TRUNK][control.operand] > earliest)
+          earliest = ready[TRUNK][control.operand];
+        time_now = earliest;
+        if (step_closes(base + k)) begin
+          ready[TRUNK][control.target] = time_now + (step_kind[base + k] == KIND_ROW ? latency : 1);
+          if (control.send == 2'd2)
+            junction[control.node[2:0]] = time_now + (step_kind[base + k] == KIND_ROW ? OPERAND_BOUND : 1);
+        end
+      end
+    end
+
+    // back-substitution
+    last = 0;
+    for (int t = 0; t < TRUNK; t++) begin
+      base = STEP_SPACE * t;
+      time_now = clock[t];
+      for (k = resume[t]; k < step_count[t]; k++) begin
+        control = step_control[base + k];
+        if (step_kind[base + k] != KIND_EMPTY) begin
+          earliest = time_now + 1;
+          if (step_kind[base + k] == KIND_ROW) begin
+            if (control.operand == 5'd31) begin
+              if (junction[t] > earliest)
+                earliest = junction[t];
+            end else if (ready[t][control.operand] > earliest)
+              earliest = ready[t][control.operand];
+          end
+          time_now = earliest;
+          if (step_closes(base + k)) begin
+            ready[t][control.target] = time_now + (step_kind[base + k] == KIND_ROW ? latency : 1);
+            if (control.send == 2'd2) begin
+              sent = time_now + (step_kind[base + k] == KIND_ROW ? OPERAND_BOUND : 1);
+              if (sent > last)
+                last = sent;
+            end
+          end
+        end
+      end
+    end
+    return last + 1;
+  endfunction
+
   // driver and sink state
 
   typedef struct packed {
     logic kind;
     logic first;
+    logic last;
     logic [7:0] serial;
     logic [255:0] data;
   } beat_t;
@@ -257,6 +495,7 @@ module glomma_ns_tb;
   int open_serial [$];
   int step_case [0:255];
   int step_first_edge [0:255];
+  int step_last_edge [0:255];
   int step_cycles_seen [0:255];
   bit step_finished [0:255];
   bit node_seen [0:NODES-1];
@@ -403,6 +642,8 @@ module glomma_ns_tb;
           node_taken++;
           if (inj_offer.first)
             step_first_edge[inj_offer.serial] = cycle;
+          if (inj_offer.last)
+            step_last_edge[inj_offer.serial] = cycle;
         end
         inj_busy = 1'b0;
         inj_offered_for = 0;
@@ -659,6 +900,7 @@ module glomma_ns_tb;
     next_serial++;
     step_case[serial] = case_step;
     step_first_edge[serial] = -1;
+    step_last_edge[serial] = -1;
     step_cycles_seen[serial] = 0;
     step_finished[serial] = 1'b0;
     open_serial.push_back(serial);
@@ -670,6 +912,7 @@ module glomma_ns_tb;
     for (int k = first_beat; k < first_beat + count; k++) begin
       beat = '0;
       beat.first = (k == 0);
+      beat.last = (k == BEATS - 1);
       beat.serial = serial[7:0];
       beat.data = inject_image[BEATS * step_case[serial] + k];
       inj_queue.push_back(beat);
@@ -819,6 +1062,8 @@ module glomma_ns_tb;
     $display("case %s loaded at %.1f ns", case_name, $realtime);
   endtask
 
+  int case_serial [0:MAX_STEPS-1];
+
   task automatic run_case_back_to_back(output int worst);
     int serial [0:MAX_STEPS-1];
     worst = 0;
@@ -831,6 +1076,7 @@ module glomma_ns_tb;
       check_step_limit(serial[s]);
       if (step_cycles_seen[serial[s]] > worst)
         worst = step_cycles_seen[serial[s]];
+      case_serial[s] = serial[s];
     end
   endtask
 
@@ -911,12 +1157,71 @@ module glomma_ns_tb;
     $display("FIGURE step_cycles %0d", worst);
   endtask
 
+  // A read before the end of W would take the open sum, so bit-exact voltages show that no read
+  // came earlier than six cycles after the row that completed its operand. The step's length
+  // shows the other side: every such read on the critical path that came after six cycles
+  // instead of seven shortens the step by at most one cycle.
+  task automatic check_operand_bound();
+    int serial;
+    int start;
+    int fastest;
+    int slowest;
+    int cycles;
+    int reads;
+    decode_programs();
+    reads = 0;
+    for (int s = 0; s < case_steps; s++) begin
+      serial = case_serial[s];
+      start = step_last_edge[serial] - step_first_edge[serial] + 1;
+      cycles = step_cycles_seen[serial];
+      fastest = step_bound(OPERAND_BOUND, start);
+      slowest = step_bound(OPERAND_BOUND + 1, start);
+      $display("operand bound: step %0d of %s took %0d cycles, at least %0d with reads %0d cycles after the completing row and %0d with %0d",
+               step_case[serial], case_name, cycles, fastest, OPERAND_BOUND, slowest, OPERAND_BOUND + 1);
+      if (cycles < fastest)
+        fail($sformatf("step %0d took %0d cycles, fewer than the %0d that the operand bound allows",
+                       step_case[serial], cycles, fastest));
+      if (slowest > cycles)
+        reads += slowest - cycles;
+    end
+    $display("six-cycle reads: at least %0d operands read exactly %0d cycles after the read that completed them",
+             reads, OPERAND_BOUND);
+    if (reads == 0)
+      fail("no step was short enough to show an operand read six cycles after the read that completed it");
+  endtask
+
   task automatic test_chain();
     int worst;
-    read_case("chain");
+    read_case(case_override == "" ? "chain" : case_override);
     load_case();
     run_case_back_to_back(worst);
     $display("FIGURE chain_step_cycles %0d", worst);
+    check_operand_bound();
+  endtask
+
+  task automatic test_bypass();
+    int worst;
+    int pairs;
+    int most;
+    int busiest;
+    read_case(case_override == "" ? "bypass" : case_override);
+    decode_programs();
+    pairs = 0;
+    most = 0;
+    busiest = 0;
+    for (int t = 0; t < TRUNK; t++) begin
+      if (bypass_pairs(t) > most) begin
+        most = bypass_pairs(t);
+        busiest = t;
+      end
+      pairs += bypass_pairs(t);
+    end
+    load_case();
+    run_case_back_to_back(worst);
+    $display("bypass accumulates: %0d into one slot and phase in the cycle after the previous one, %0d in each of %0d steps, %0d of them in tile %0d",
+             pairs * case_steps, pairs, case_steps, most, busiest);
+    if (pairs == 0)
+      fail($sformatf("case %s never accumulates into one slot on consecutive cycles", case_name));
   endtask
 
   task automatic test_directed(input string name);
@@ -1500,6 +1805,7 @@ module glomma_ns_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("case=%s", case_override));
     clk_half = period_ns / 2.0;
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
@@ -1521,11 +1827,28 @@ module glomma_ns_tb;
     join_none
 
     // power-on reset
-    wait_pclk(8);
-    @(negedge pclk);
-    presetn = 1'b1;
-    wait_clk(CORE_RESET_CYCLES + 16);
-    rst_n = 1'b1;
+    if (test_name == "reset_min") begin
+      // both resets at their minimum lengths, from the start state that the run was given
+      fork
+        begin
+          wait_pclk(APB_RESET_CYCLES);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+        begin
+          wait_clk(CORE_RESET_CYCLES);
+          rst_n = 1'b1;
+        end
+      join
+      $display("reset_min: power-on reset with presetn low for %0d pclk and rst_n for %0d clk rising edges",
+               APB_RESET_CYCLES, CORE_RESET_CYCLES);
+    end else begin
+      wait_pclk(8);
+      @(negedge pclk);
+      presetn = 1'b1;
+      wait_clk(CORE_RESET_CYCLES + 16);
+      rst_n = 1'b1;
+    end
     wait_pclk(8);
     if (!core_started || !apb_started)
       fail("bench: reset windows not seen");
@@ -1534,7 +1857,7 @@ module glomma_ns_tb;
     case (test_name)
       "workload": test_workload();
       "chain": test_chain();
-      "bypass": test_directed("bypass");
+      "bypass": test_bypass();
       "rounding": test_directed("rounding");
       "bound": test_directed("bound");
       "queue_top": test_directed("queue_top");
