@@ -37,8 +37,9 @@ run = start=$$(date +%s); \
 FORCE:
 
 define level_rules
-build/$(1)/1_synth.hash: flow/synth.tcl flow/$(1).tcl $(DESIGN_$(1)) $(call rtl_files,$(1)) FORCE
-	$$(call hash,)
+# the bench's settings in the design file do not start a synthesis
+build/$(1)/1_synth.hash: flow/synth.tcl flow/$(1).tcl $(call rtl_files,$(1)) FORCE
+	$$(call hash,$(call rtl_files,$(1)))
 build/$(1)/1_synth.v: build/$(1)/1_synth.hash
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$$(call run,$(1),1_synth,RTL_FILES="$(call rtl_files,$(1))" yosys -c flow/synth.tcl)
@@ -119,6 +120,8 @@ gds-$(1): build/$(1)/9_final.gds
 endef
 
 # the top also reads the tile's views and its placed area
+build/ns_tile/reports/place_summary.txt: build/ns_tile/5_2_place.odb
+	@test -s $@
 $(eval $(call level_rules,ns_tile,,,8_route.odb))
 $(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt,build/ns_tile/9_final.gds,8_route.odb))
 
@@ -133,13 +136,16 @@ build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
 	@test -s $$@
 
 # hand-off views
-build/$(1)/handoff/$(1).gds: build/$(1)/9_final.gds build/$(1)/9_final.v build/$(1)/9_final.spef build/$(1)/$(1).lef \
-    $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib) $(call sdc_files,$(1))
+# ASAP7 has one set of extraction rules, so the SPEF of each corner is the
+# one extraction under that corner's name. The tile's folder also holds its
+# LEF and Liberty, the top's the south-edge pin order.
+build/$(1)/handoff/$(1).gds: build/$(1)/9_final.gds build/$(1)/9_final.v build/$(1)/9_final.spef $(call sdc_files,$(1)) \
+    $(if $(filter ns_tile,$(1)),$(abstract_views),constraints/south_pins.txt)
+	@rm -rf $$(dir $$@)
 	@mkdir -p $$(dir $$@)
 	cp build/$(1)/9_final.v build/$(1)/handoff/$(1).v
-	cp build/$(1)/9_final.spef build/$(1)/handoff/$(1).spef
-	cp build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib) build/$(1)/handoff/
-	cp $(call sdc_files,$(1)) build/$(1)/handoff/
+	$(foreach corner,ss tt ff,cp build/$(1)/9_final.spef build/$(1)/handoff/$(1)_$(corner).spef;)
+	cp $$(filter %.sdc %.lef %.lib %.txt,$$^) build/$(1)/handoff/
 	cp build/$(1)/9_final.gds $$@
 
 .PHONY: abstract-$(1) handoff-$(1)

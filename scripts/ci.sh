@@ -132,6 +132,21 @@ step bad_gate_enable bad_input loose_gate gate_enables check_floorplan
 step bad_pin_side bad_input move_pin pin_sides check_floorplan
 step bad_pin_order bad_input swap_pins pin_order check_floorplan
 
+# flat timing of a tile whose accumulate loop is cut must find no loop path
+bad_loop() {
+  DATABASE=$tile_placed NETLIST=$checks/open_loop.v SPEF=$checks/open_loop.spef \
+    openroad -exit -no_init tests/checks/open_loop.tcl || return 1
+  if LEVEL=ns_tile TILE_NETLIST=$checks/open_loop.v TILE_SPEF=$checks/open_loop.spef \
+    sta -no_init -exit scripts/flat_timing.tcl > "$checks/open_loop.txt"; then
+    cat "$checks/open_loop.txt"
+    echo "flat_timing passed a tile whose accumulate loop is cut"
+    return 1
+  fi
+  cat "$checks/open_loop.txt"
+  grep -Eq "^FAIL +loop +ns_tile: no timed path" "$checks/open_loop.txt"
+}
+step bad_loop bad_loop
+
 echo "$passed passed, $failed failed"
 if (( failed )); then
   exit 1

@@ -1,5 +1,6 @@
 # usage: MODE=func CORNER=ss sta -no_init -exit scripts/flat_timing.tcl
 # TOP_NETLIST, TILE_NETLIST, TOP_SPEF and TILE_SPEF default to the final views of both levels
+# LEVEL=ns_tile times the tile alone, from its netlist and SPEF
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -8,6 +9,7 @@ proc setting {name default} {
   return $default
 }
 
+set level [setting LEVEL glomma_ns]
 set mode [setting MODE func]
 set corner [string tolower [setting CORNER ss]]
 set top_netlist [setting TOP_NETLIST build/glomma_ns/9_final.v]
@@ -16,7 +18,7 @@ set tile_netlist [setting TILE_NETLIST build/ns_tile/9_final.v]
 # ASAP7 has one set of extraction rules, so one SPEF a level serves every corner.
 set top_spef [setting TOP_SPEF build/glomma_ns/9_final.spef]
 set tile_spef [setting TILE_SPEF build/ns_tile/9_final.spef]
-set sdc constraints/glomma_ns.$mode.sdc
+set sdc constraints/$level.$mode.sdc
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 sta::set_thread_count [expr {min(4, [setting THREADS 4])}]
 
@@ -44,8 +46,8 @@ proc some {items} {
 }
 
 proc finish {} {
-  global failures mode corner
-  puts "flat timing of glomma_ns in $mode at [string toupper $corner]: $failures failed"
+  global failures level mode corner
+  puts "flat timing of $level in $mode at [string toupper $corner]: $failures failed"
   exit [expr {$failures > 0}]
 }
 
@@ -133,6 +135,10 @@ proc pin_or_port {name} {
 }
 
 # inputs
+if {$level ni {glomma_ns ns_tile}} {
+  judge 0 inputs "level $level is not glomma_ns or ns_tile"
+  finish
+}
 if {$corner ni {ss tt ff}} {
   judge 0 inputs "corner $corner is not one of ss, tt and ff"
   finish
@@ -146,8 +152,13 @@ foreach vt {R L SL} {
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib
+if {$level eq "ns_tile"} {
+  set views [list $tile_netlist $tile_spef]
+} else {
+  set views [list $top_netlist $tile_netlist $top_spef $tile_spef]
+}
 set missing {}
-foreach file [concat $top_netlist $tile_netlist $top_spef $tile_spef $sdc $libraries] {
+foreach file [concat $views $sdc $libraries] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -156,7 +167,7 @@ if {[llength $missing]} {
   judge 0 inputs "[llength $missing] files missing: [some $missing]"
   finish
 }
-judge 1 inputs "$top_netlist, $tile_netlist, $top_spef, $tile_spef, $sdc"
+judge 1 inputs [join [concat $views $sdc] ", "]
 
 # libraries of the corner
 # The tile is linked from its netlist, so its own Liberty view is never read.
@@ -190,8 +201,10 @@ file delete -force $scratch
 set failed [catch {
   capture messages {
     read_verilog $tile_netlist
-    read_verilog $top_netlist
-    link_design glomma_ns
+    if {$level eq "glomma_ns"} {
+      read_verilog $top_netlist
+    }
+    link_design $level
   }
 } message]
 if {$failed} {
@@ -222,12 +235,17 @@ foreach cell [get_cells *] {
   }
 }
 set tiles [lsort -dictionary $tiles]
-judge [expr {[llength $tiles] == 8 && [llength $empty] == 0 && [llength $unknown] == 0}] link \
-  [format "%d ns_tile instances, %d linked as modules, %d leaf cells%s" [llength $tiles] \
-     [expr {[llength $tiles] - [llength $empty]}] [sta::network_leaf_instance_count] \
-     [expr {[llength $unknown] ? ", no view for [some $unknown]" : ""}]]
-if {[llength $tiles] == 0} {
-  finish
+set leaves [sta::network_leaf_instance_count]
+set views_missing [expr {[llength $unknown] ? ", no view for [some $unknown]" : ""}]
+if {$level eq "ns_tile"} {
+  judge [expr {$leaves > 0 && [llength $unknown] == 0}] link "$leaves leaf cells$views_missing"
+} else {
+  judge [expr {[llength $tiles] == 8 && [llength $empty] == 0 && [llength $unknown] == 0}] link \
+    [format "%d ns_tile instances, %d linked as modules, %d leaf cells%s" [llength $tiles] \
+       [expr {[llength $tiles] - [llength $empty]}] $leaves $views_missing]
+  if {[llength $tiles] == 0} {
+    finish
+  }
 }
 
 # parasitics
@@ -240,15 +258,28 @@ proc net_records {file} {
   return $lines
 }
 
+# each SPEF with the instance that it annotates, "" for the design itself
+if {$level eq "ns_tile"} {
+  set annotations [list "" $tile_spef]
+} else {
+  set annotations [list "" $top_spef]
+  foreach tile $tiles {
+    lappend annotations $tile $tile_spef
+  }
+}
+
 # The reader's messages, and the *D_NET records that name a net the netlist
 # lacks. Other records of such a net can give messages of their own, so only
 # those at a record's own line are counted.
 proc read_parasitics {} {
-  global top_spef tile_spef tiles
-  set records [dict create $top_spef [net_records $top_spef] $tile_spef [net_records $tile_spef]]
+  global annotations
+  set records {}
+  foreach file [lsort -unique [dict values $annotations]] {
+    dict set records $file [net_records $file]
+  }
   set messages ""
   set strays 0
-  foreach {path file} [concat [list "" $top_spef] [concat {*}[lmap tile $tiles {list $tile $tile_spef}]]] {
+  foreach {path file} $annotations {
     capture text {
       if {$path eq ""} {
         read_spef $file
@@ -272,7 +303,10 @@ if {[catch {read_parasitics} result]} {
 }
 lassign $result messages stray_nets
 set noise [regexp -all -inline -line {^(?!.*\mnet \S+ not found).*\S.*$} $messages]
-set spef_nets [expr {[dict size [net_records $top_spef]] + [llength $tiles] * [dict size [net_records $tile_spef]]}]
+set spef_nets 0
+foreach {path file} $annotations {
+  incr spef_nets [dict size [net_records $file]]
+}
 capture annotation {report_parasitic_annotation -report_unannotated}
 set found [sections $annotation]
 
@@ -355,6 +389,62 @@ foreach {delay title} {max setup min hold} {
   }
   judge [expr {$worst >= 0}] $title \
     [format "WNS %.1f ps, TNS %.1f ps (%s, %s; at least 0)" $worst $total $mode [string toupper $corner]]
+}
+
+# accumulate loops
+# The accumulate into a slot, with bypass of the previous cycle's result and
+# write-back, must close in one cycle with no exception, in every tile and in
+# the interface solver's engine. An engine in which the flow's loop patterns
+# find no timed path fails, since its loop would otherwise go unreported.
+proc loop_patterns {level} {
+  source flow/$level.tcl
+  return [list $loop_from $loop_to]
+}
+
+lassign [loop_patterns ns_tile] tile_from tile_to
+if {$level eq "ns_tile"} {
+  set engines [dict create ns_tile [list $tile_from $tile_to]]
+} else {
+  set engines {}
+  foreach tile $tiles {
+    dict set engines $tile [list [lmap pattern $tile_from {string cat $tile/ $pattern}] \
+                              [lmap pattern $tile_to {string cat $tile/ $pattern}]]
+  }
+  lassign [loop_patterns glomma_ns] top_from top_to
+  dict set engines [lindex [split [lindex $top_from 0] /] 0] [list $top_from $top_to]
+}
+
+set worst_loop ""
+dict for {engine patterns} $engines {
+  lassign $patterns from_patterns to_patterns
+  set unmatched [lmap pattern [concat $from_patterns $to_patterns] {
+    expr {[llength [get_cells -quiet $pattern]] ? [continue] : $pattern}
+  }]
+  if {[llength $unmatched]} {
+    judge 0 loop "$engine: no cell matches [some $unmatched]"
+    continue
+  }
+  set from [get_cells $from_patterns]
+  set to [get_cells $to_patterns]
+  set paths [find_timing_paths -path_delay max -from $from -to $to -sort_by_slack]
+  if {[llength $paths] == 0} {
+    judge 0 loop "$engine: no timed path from [llength $from] loop registers to [llength $to] cells"
+    continue
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  judge [expr {$slack >= 0}] loop \
+    [format "%s: WNS %.1f ps, %s to %s (%s, %s; at least 0)" $engine $slack \
+       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+       $mode [string toupper $corner]]
+  if {$worst_loop eq "" || $slack < [lindex $worst_loop 0]} {
+    set worst_loop [list $slack $from $to]
+  }
+}
+if {$worst_loop ne ""} {
+  lassign $worst_loop slack from to
+  puts "\nworst accumulate loop path"
+  report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
 finish
