@@ -34,6 +34,13 @@ set period [get_property [get_clocks clk] period]
 # 60% of each input path and 70% of each output path.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max [expr {0.6 * $period}] $inputs
-set_input_delay {*}$core -min 0 $inputs
+
+# Each data and control input comes straight from a top register whose clock
+# is balanced to the tile's mean, so it cannot change before that register's
+# clock-to-output (about 45 ps at FF). Counting 35 ps of it here spares about
+# four hold buffers an input, and flat timing checks the hold across the edge.
+set launched [get_ports {in_valid in_kind* in_addr* in_data* out_hold start scale* tile_id*}]
+set_input_delay {*}$core -min 35 $launched
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
 set_output_delay {*}$core -max [expr {0.7 * $period}] [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

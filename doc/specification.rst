@@ -424,16 +424,31 @@ the SRAM clock pins hang on the register tree, not on a separate macro tree.
 The tile closes hold with 6 ps beyond the 8 ps uncertainty, because hold
 inside a block reads worse in flat timing.
 
-The trees are built by the tree builder from a root buffer of BUFx16f and
-BUFx4 to BUFx12f buffers in LVT, with clock wires estimated on M5 and routed
-on M4 to M6 (tile) or M4 to M7 (top). The SRAM clock pins are taken off the
-net before the tree is built and then joined to the register leaf whose
-driver is nearest to each of them. At the top the tiles' clock pins are sinks
+The trees are built by the tree builder from a root buffer and BUFx4 to
+BUFx12f buffers in LVT, with clock wires estimated on M5 and routed on M4 to
+M6 (tile) or M4 to M7 (top). The builder gives every level of its trees the
+root buffer. The top's is BUFx16f. In the tile, where 45 clock gates each
+drive a tree of their own, it is BUFx8, and the builder adds no dummy loads.
+That took the tile's tree from 176.8 to 94.8 um2 (run R19).
+
+The SRAM clock pins are taken off the net before the tree is built and then
+joined to the register leaf whose driver is nearest to each of them. At the top the tiles' clock pins are sinks
 with the insertion delay of the tile's views. The flow repairs setup and hold
 at SS and FF together after the tree and again on global-route parasitics,
 with ``scan_en`` and ``test_mode`` left free so that shift paths get hold
 repair too. Port budgets count from the mean arrival of the tree, so the SDC
-is read again once the tree exists.
+is read again once the tree exists, and again whenever the parasitics change
+(after global routing and after extraction), because the register that
+stands for the mean is chosen when the SDC is read.
+
+The tile's data and control inputs (``in_*``, ``start``, ``scale``,
+``tile_id`` and ``out_hold``) have a minimum input delay of 35 ps. Each comes
+from a top register whose clock is balanced to the tile's mean arrival, and
+that register's clock-to-output at FF is about 45 ps. With a minimum of 0
+the chains on these inputs held 744 of the 836 hold buffers of R9's tree
+(counted in run R19). Flat timing checks the hold across the edge. ``rst_n``
+and the scan ports keep a minimum of 0. Hold is repaired with the kit's HB
+delay cells allowed, and only there.
 
 Power
 ~~~~~

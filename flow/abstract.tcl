@@ -6,8 +6,8 @@ read_db $build/9_final.odb
 # the SDC leaves the clock undriven for timing views
 set ::abstract_views 1
 set ::clock_tree_built 1
-read_constraints
 read_spef $build/9_final.spef
+read_constraints
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # leaves are the tree's nets that clock registers directly
@@ -95,20 +95,22 @@ foreach entry $sram_pins {
   puts "[[$pin getInst] getName]/clk on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
-# Port budgets follow the tree's mean arrival once the tree is built, so the
-# SDC is read again.
-set ::clock_tree_built 1
-read_constraints
-free_scan_controls
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 set_placement_padding -global -left 1 -right 1
 settle_cells
 detailed_placement
+
+# Port budgets follow the tree's mean arrival once the tree is built, so the
+# SDC is read again. The reference register is chosen when the SDC is read,
+# so the tree's wires are estimated first: read without them, it was a flop
+# 60 ps early at SS, and 876 hold buffers went onto the inputs (run R19).
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints
+free_scan_controls
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_hold $hold_margin
 settle_cells
 detailed_placement
 optimize_mirroring

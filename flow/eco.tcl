@@ -15,7 +15,13 @@ proc eco_hook {name} {
   }
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+}
 set_propagated_clock [all_clocks]
 source flow/report_timing.tcl
 
@@ -28,6 +34,9 @@ exec openroad -no_init -exit flow/extract_routed.tcl >@ stdout 2>@ stderr
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build/8_route.spef
 }
+# the port budgets' reference register is chosen on the extracted tree
+read_constraints
+free_scan_controls
 report_stage eco_before
 
 set block [ord::get_db_block]

@@ -27,6 +27,8 @@ write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build/9_final.v
 
 extract_all_corners $build/9_final.spef
 set_propagated_clock [all_clocks]
+read_constraints
+free_scan_controls
 source flow/report_timing.tcl
 report_stage final
 

@@ -8,29 +8,41 @@ set_parasitics
 set_wire_rc -clock -layer M5
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+read_constraints
+free_scan_controls
 source flow/report_timing.tcl
 report_stage grt_before_repair
 
 # repair on global-route parasitics
 set_placement_padding -global -left 1 -right 1
-repair_design
+repair_clock_nets
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 settle_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
-global_route -start_incremental
-settle_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+# The incremental route can take the clock nets round again and lengthen
+# the long scan hops, so slew and hold are repaired once more on the routes
+# that it leaves.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+  repair_hold $hold_margin
+  global_route -start_incremental
+  settle_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing_$round.rpt
+}
 check_placement -verbose
 global_connect
 

@@ -32,6 +32,7 @@ set scan_chains {clk {40 41 42} pclk {43}}
 
 # placement
 set place_density 0.70
+set place_routability 0
 set loop_from {u_solver/u_engine/u_accumulator/result* u_solver/u_engine/u_accumulator/target_held* u_solver/u_engine/u_accumulator/bypass_held*}
 set loop_to {u_solver/u_engine/u_accumulator/result* u_solver/u_engine/u_register_file/*}
 

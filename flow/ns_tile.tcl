@@ -27,12 +27,13 @@ set scan_chains {clk {0 1 2 3 4}}
 
 # placement
 set place_density 0.70
+set place_routability 0
 set loop_from {u_engine/u_accumulator/result* u_engine/u_accumulator/target_held* u_engine/u_accumulator/bypass_held*}
 set loop_to {u_engine/u_accumulator/result* u_engine/u_register_file/*}
 
 # clock tree
 set clock_layers {M4 M6}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # repair after the tree, in ps
@@ -40,4 +41,15 @@ set setup_margin 0
 set hold_margin 8
 
 # global routing
+# Pin access on M2 gave most of the first detailed pass's markers in R9
+# (6,438 of 17,753 end-of-line keep-outs), while M6 carried 9.5% of its
+# capacity, so the lower layers are held back.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.1}
 set layer_adjustment 0.25
+
+# repair at global routing
+# Setup lost 21.6 ps from global to detailed routing in R9, and slew grew on
+# the longer detailed wires, so both are repaired with that much in hand.
+set grt_setup_margin 20
+set slew_margin 10
+set cap_margin 10

@@ -6,7 +6,8 @@ set_parasitics
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density -pad_left 1 -pad_right 1
 global_connect
 
 source flow/scan_stitch.tcl

@@ -94,6 +94,16 @@ proc dont_use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN*}
 }
 
+# The kit's delay cells are barred with every other *xp* cell, but HB4xp67
+# gives 2.6 times the delay of a BUFx2 for 1.4 times its area, so they are
+# freed while hold is repaired and barred again for every other repair.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -skip_last_gasp
+  set_dont_use $delay_cells
+}
+
 # Rows are cut where a placement blockage crosses them, so that the taps and
 # end caps that follow stand only in open rows.
 proc cut_blocked_rows {} {
