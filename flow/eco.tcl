@@ -215,7 +215,8 @@ dict for {name worst} $slow {
 }
 puts "clock leaves split: $split"
 
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_hold $hold_margin
 
 # hold endpoints that repair left
 # A buffer goes right in front of each such pin that has setup time to

@@ -6,9 +6,11 @@ synth = "build/ns_tile/1_synth.v"
 odb = "build/ns_tile/9_final.odb"
 gds = "build/ns_tile/9_final.gds"
 
+# Every data input comes from a top register, so its change is counted
+# from 35 ps (3% of the period) after the mean; flat timing checks it.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 60.0]
+input_pct = [3.0, 60.0]
 output_pct = [0.0, 70.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
