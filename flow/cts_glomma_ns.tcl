@@ -34,6 +34,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_de
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_constraints
 free_scan_controls
 set_propagated_clock [all_clocks]
@@ -536,11 +538,12 @@ foreach entry $srams {
     [get_property $sta_pin arrival_max_rise] $sram_target $best $best_distance $count]
 }
 
-# Port budgets follow the tree's mean arrival, so the SDC is read again.
+# Port budgets follow the tree's mean arrival, so the SDC is read again, on
+# the tree's estimated wires: the reference register is chosen as it is read.
+estimate_parasitics -placement
 read_constraints
 free_scan_controls
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes SS
 report_clock_latency -clocks clk -scenes FF
 

@@ -32,6 +32,13 @@ pin_access
 # dropped, took over 45 minutes without ending (run R14): the remaining
 # overflow is left to detailed routing.
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The port budgets' reference register was chosen when the SDC was read, on a
+# tree without wires, so the SDC is read again on the routes' parasitics. The
+# output loads that it sets count only once the wires are estimated again.
+read_constraints
+free_scan_controls
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source flow/report_timing.tcl
