@@ -8,6 +8,7 @@ set ::abstract_views 1
 set ::clock_tree_built 1
 read_spef $build/9_final.spef
 read_constraints
+read_spef $build/9_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -108,6 +108,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_constraints
 free_scan_controls
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_hold $hold_margin

@@ -37,6 +37,10 @@ foreach corner [sta::scenes] {
 # the port budgets' reference register is chosen on the extracted tree
 read_constraints
 free_scan_controls
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/8_route.spef
+}
+set_propagated_clock [all_clocks]
 report_stage eco_before
 
 set block [ord::get_db_block]

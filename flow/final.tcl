@@ -27,8 +27,16 @@ write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build/9_final.v
 
 extract_all_corners $build/9_final.spef
 set_propagated_clock [all_clocks]
+
+# The SDC is read again on the extracted wires, where its reference register
+# is chosen, and the SPEF after it, since a load set after the SPEF is timed
+# wrongly until the SPEF is read again.
 read_constraints
 free_scan_controls
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/9_final.spef
+}
+set_propagated_clock [all_clocks]
 source flow/report_timing.tcl
 report_stage final
 

@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 read_constraints
 free_scan_controls
+estimate_parasitics -global_routing
 source flow/report_timing.tcl
 report_stage grt_before_repair
 
