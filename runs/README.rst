@@ -33,6 +33,9 @@ R15  07e2df5  glomma_ns  global rt.                                   13,000    
 R16  a06df22  glomma_ns  clock tree   -2.3       -9.0         +1.8    4,445          6,015 um2             SRAMs at the spine head
 R17  945fb25  glomma_ns  routed       -14.0      -20.6        -5.5    0         1    5,896 um2   52.1%     gate hoisting, net names
 R18  d519573  ns_tile    ECO          +10.0      0.0          +8.0    0         28   4,099 um2             ECO route stalls
+R19  53520cf  ns_tile    global rt.   +20.3      0.0          +8.2    0              3,970 um2   60.0%     input minimum, HB cells
+R20  3dec163  ns_tile    routed       +23.3      0.0          +6.8    0         0    3,934 um2   60.0%     tile of record, OPEN
+R21  8fd7967  glomma_ns  global rt.   -11.7      -37.3        +3.0    0                          52.1%     tries worse than R17
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
