@@ -69,12 +69,12 @@ build/$(1)/5_2_place.hash: flow/setup.tcl flow/$(1).tcl $(call stage_script,plac
 build/$(1)/5_2_place.odb: build/$(1)/5_2_place.hash
 	$$(call run,$(1),5_2_place,openroad -no_init -exit $(call stage_script,place_detail,$(1)))
 
-build/$(1)/6_cts.hash: flow/setup.tcl flow/$(1).tcl $(call stage_script,cts,$(1)) flow/report_timing.tcl build/$(1)/5_2_place.odb $(call sdc_files,$(1)) $(2) FORCE
+build/$(1)/6_cts.hash: flow/setup.tcl flow/$(1).tcl flow/clock_leaves.tcl $(call stage_script,cts,$(1)) flow/report_timing.tcl build/$(1)/5_2_place.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/6_cts.odb: build/$(1)/6_cts.hash
 	$$(call run,$(1),6_cts,openroad -no_init -exit $(call stage_script,cts,$(1)))
 
-build/$(1)/7_grt.hash: flow/setup.tcl flow/$(1).tcl $(call stage_script,global_route,$(1)) flow/report_timing.tcl build/$(1)/6_cts.odb $(call sdc_files,$(1)) $(2) FORCE
+build/$(1)/7_grt.hash: flow/setup.tcl flow/$(1).tcl flow/clock_leaves.tcl $(call stage_script,global_route,$(1)) flow/report_timing.tcl build/$(1)/6_cts.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/7_grt.odb: build/$(1)/7_grt.hash
 	$$(call run,$(1),7_grt,openroad -no_init -exit $(call stage_script,global_route,$(1)))
@@ -89,7 +89,7 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 # argument below, the routed one at both levels, until an ECO's route ends
 # clean: the tile's stalled at 28 markers in run R18, and the top's stopped
 # in run R17.
-build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
+build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl flow/clock_leaves.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
 	$$(call run,$(1),8_eco,openroad -no_init -exit $(call stage_script,eco,$(1)))

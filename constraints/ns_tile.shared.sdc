@@ -21,7 +21,9 @@ if {[info exists ::abstract_views] && $::abstract_views} {
     set driven [all_inputs]
 }
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
-set_load 5 [all_outputs]
+# Each output crosses a channel of the top to a register or another tile:
+# the outer tiles' outputs carried about 23 fF there (run R21).
+set_load 20 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 read_corners {SS FF}
 read_db $build/5_2_place.odb
 read_constraints
@@ -23,53 +24,22 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# A level may cap the sinks of a leaf and its span (cts_cluster_size,
+# cts_cluster_diameter in um); the builder's defaults are 20 and 50.
+set cluster_options {}
+if {[info exists cts_cluster_size]} {
+  lappend cluster_options -sink_clustering_size $cts_cluster_size
+}
+if {[info exists cts_cluster_diameter]} {
+  lappend cluster_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers
+  -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cluster_options
 
-# leaves are the tree's nets that clock registers directly
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-                && [regexp {^(SDFH|DFFH|ICG)} [$master getName]]}]
-}
-
-proc leaf_nets {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set clocks_register 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[is_register_clock $iterm]} {
-        set clocks_register 1
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-    if {$clocks_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getAvgXY]
-    }
-  }
-  return {}
-}
-
+# Each SRAM's clock pin gets a leaf of its own: a second driver of the same
+# cell as the nearest register leaf's, on that leaf's input net, beside the
+# pin. Hung on the register leaf itself, the pin's wire (37 um in R20) gave
+# that leaf's registers 88.4 ps of slew at TT.
 foreach entry $sram_pins {
   lassign $entry pin root_name
   set root [$block findNet $root_name]
@@ -91,8 +61,24 @@ foreach entry $sram_pins {
   if {$best eq ""} {
     error "no register leaf under $root_name for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts "[[$pin getInst] getName]/clk on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  set name [[$pin getInst] getName]_clock
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set leaf [branch_leaf $best [list $pin] $name]
+  if {$leaf eq ""} {
+    error "the leaf [$best getName] has no buffer driver for [[$pin getInst] getName]"
+  }
+  # beside the pin, outside the macro's halo, and legalized below
+  lassign [$pin getAvgXY] found px py
+  set driver [[net_driver $leaf] getInst]
+  set width [[$driver getMaster] getWidth]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$px <= [$box xMin]} {
+    set x [expr {[$box xMin] - int(($macro_halo + 0.5) * $dbu) - $width}]
+  } else {
+    set x [expr {[$box xMax] + int(($macro_halo + 0.5) * $dbu)}]
+  }
+  $driver setLocation $x $py
+  puts "[[$pin getInst] getName]/clk on [$leaf getName], fed from [$best getName] whose driver is [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
 set_placement_padding -global -left 1 -right 1

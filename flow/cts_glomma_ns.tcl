@@ -30,8 +30,15 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 
+set cluster_options {}
+if {[info exists cts_cluster_size]} {
+  lappend cluster_options -sink_clustering_size $cts_cluster_size
+}
+if {[info exists cts_cluster_diameter]} {
+  lappend cluster_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers
+  -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cluster_options
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/extract.tcl
+source flow/clock_leaves.tcl
 read_corners {SS TT FF}
 read_db $build/8_route.odb
 set ::clock_tree_built 1
@@ -140,84 +141,9 @@ foreach bterm [$block getBTerms] {
 # clock leaves over the slew limit
 # A leaf whose sinks see more than eco_clock_slew at SS gets a second driver
 # of the same cell on the same input net, which takes the half of the sinks
-# farther from the first. Repair then sees the new arrivals.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFFH|ICG)} [$master getName]]}]
-}
-
-proc split_leaf {net} {
-  global block
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  set source [[$driver getInst] findITerm A]
-  lassign [$driver getAvgXY] found x0 y0
-  set sinks {}
-  foreach iterm [clock_sinks $net] {
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
-  }
-  set sinks [lsort -real -index 1 $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  if {[llength $far] < 2} {
-    return 0
-  }
-  set name [[$driver getInst] getName]_split
-  set inst [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-  set branch [odb::dbNet_create $block [$net getName]_split]
-  $branch setSigType CLOCK
-  [$inst findITerm A] connect [$source getNet]
-  [$inst findITerm Y] connect $branch
-  set sx 0
-  set sy 0
-  foreach entry $far {
-    lassign $entry iterm distance x y
-    $iterm disconnect
-    $iterm connect $branch
-    incr sx $x
-    incr sy $y
-  }
-  $inst setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-  $inst setPlacementStatus PLACED
-  return [llength $far]
-}
-
-set slow {}
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $eco_clock_slew} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {![dict exists $slow [$net getName]] || [dict get $slow [$net getName]] < $slew} {
-      dict set slow [$net getName] $slew
-    }
-  }
-}
-set split 0
-dict for {name worst} $slow {
-  set moved [split_leaf [$block findNet $name]]
-  if {$moved > 0} {
-    puts [format "split %s: %.1f ps at its sinks, %d sinks moved" $name $worst $moved]
-    incr split
-  }
-}
-puts "clock leaves split: $split"
+# farther from the first (flow/clock_leaves.tcl). Repair then sees the new
+# arrivals.
+split_slow_leaves $eco_clock_slew
 
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_hold $hold_margin

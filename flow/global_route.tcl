@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 read_corners {SS FF}
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
@@ -23,8 +24,19 @@ source flow/report_timing.tcl
 report_stage grt_before_repair
 
 # repair on global-route parasitics
+# Leaves whose registers see more than grt_clock_slew (ps, at SS on the
+# global routes) are split in two (flow/clock_leaves.tcl); the limit is 60 ps
+# at TT, and R20's routed tile reached 75.6 ps there.
 set_placement_padding -global -left 1 -right 1
 repair_clock_nets
+if {[info exists grt_clock_slew]} {
+  global_route -start_incremental
+  split_slow_leaves $grt_clock_slew
+  settle_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_clock_leaves.rpt
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 settle_cells
@@ -35,6 +47,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # the long scan hops, so slew and hold are repaired once more on the routes
 # that it leaves.
 foreach round {1 2} {
+  buffer_bare_inputs
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp

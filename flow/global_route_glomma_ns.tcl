@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/settle_near.tcl
+source flow/clock_leaves.tcl
 read_corners {SS FF}
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
@@ -46,6 +47,14 @@ report_stage grt_before_repair
 
 # repair on global-route parasitics
 set_placement_padding -global -left 1 -right 1
+if {[info exists grt_clock_slew]} {
+  global_route -start_incremental
+  split_slow_leaves $grt_clock_slew
+  settle_near
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_clock_leaves.rpt
+  estimate_parasitics -global_routing
+}
 repair_design
 global_route -start_incremental
 settle_near

@@ -41,12 +41,19 @@ set clock_layers {M4 M7}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
+# The builder's leaves of 20 sinks in 50 um gave the solver's register file
+# 82.8 ps of slew at TT in R17 (at most 60).
+set cts_cluster_size 12
+set cts_cluster_diameter 30
+set grt_clock_slew 60
 
 # repair after the tree, in ps
 # Setup repair works on the worst path only: with every endpoint, its first
 # pass at the tree had not ended after 30 minutes.
 set setup_margin 0
-set hold_margin 3
+# Hold repaired at the global route with 3 ps in hand ended at -5.5 ps at FF
+# on the routed top (R17), so the margin covers that loss.
+set hold_margin 10
 set repair_tns 0
 
 # global routing

@@ -35,6 +35,12 @@ set loop_to {u_engine/u_accumulator/result* u_engine/u_register_file/*}
 set clock_layers {M4 M6}
 set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# With the builder's default of 20 sinks in 50 um, the register file's
+# gated leaves reached 75.6 ps of slew at TT in R20 (at most 60).
+set cts_cluster_size 12
+set cts_cluster_diameter 30
+# leaves over this slew at SS on the global routes are split there (ps)
+set grt_clock_slew 60
 
 # repair after the tree, in ps
 set setup_margin 0
@@ -50,6 +56,8 @@ set layer_adjustment 0.25
 # repair at global routing
 # Setup lost 21.6 ps from global to detailed routing in R9, and slew grew on
 # the longer detailed wires, so both are repaired with that much in hand.
+# Slew on the register file's scan hops grew from under 288 ps (10% below
+# the limit) at global route to 332.6 ps routed in R20, so slew keeps 20%.
 set grt_setup_margin 20
-set slew_margin 10
+set slew_margin 20
 set cap_margin 10

@@ -8,6 +8,7 @@ dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
 # electrical and setup repair
+buffer_bare_inputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

@@ -104,6 +104,34 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# Every data input gets a buffer of its own in front of the logic that it
+# feeds, as sign-off's port check asks (in_valid and tile_id[2] met logic
+# directly in R20). The scan controls are held by case analysis in every
+# mode and need none. It returns the number of buffers added.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$bterm getName] in {clk scan_en test_mode}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input -net_name input_net
+      incr added
+    }
+  }
+  puts "input buffers added: $added"
+  return $added
+}
+
 # Rows are cut where a placement blockage crosses them, so that the taps and
 # end caps that follow stand only in open rows.
 proc cut_blocked_rows {} {
