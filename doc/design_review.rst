@@ -33,7 +33,8 @@ First review
      - Floorplan check in CI (outline 1.6:1, channels, utilization at both
        levels) on the first placed top, and the outline derivation in the
        specification.
-     - open: 48.6% flat in run R6, against 52%
+     - run R17: 52.1% flat on the routed top (52 +-2) in
+       ``scripts/check_floorplan.tcl``
    * - R2
      - serious
      - The feeder sat in a 9.6 um strip between the two buffers. Rows under
@@ -42,7 +43,10 @@ First review
        placement blockage. The feeder sits in the band.
      - ``signoff run --early`` tap rule on the placed top, and the floorplan
        check (no cell in a strip under 14 um).
-     - not run on the placed top yet
+     - run R17: the floorplan check on the routed top failed keep_out (953
+       cells in 24 strips, as the check then measured); run R21: 0 cells in
+       12 strips at the top's global route with the present check. The
+       early tap rule runs in CI on the top's synthesized netlist only
    * - R3
      - serious
      - Per-tile buses through per-column registers put about 1,200 wires
@@ -52,7 +56,8 @@ First review
        at 70% of the M4 and M6 tracks.
      - Top global route with no overflow, with the congestion map in its run
        record.
-     - not run yet
+     - run R21: the top's global route ends with no overflow (742,818 um
+       of wire), 22.4% of the capacity used
    * - R4
      - serious
      - Loading a node through stage A took three issues, so a chain node
@@ -150,9 +155,10 @@ First review
      - Hold inside a block reads 4 to 6 ps worse in flat timing.
      - The tile closes hold with 6 ps beyond the 8 ps uncertainty.
      - The flat timing script at FF.
-     - open: the script is written and was seen to fail on bad inputs, but
-       the top has no final netlist yet (run R10), and the tile itself
-       misses hold by 25.6 ps at FF (run R9)
+     - open: on R17's final netlists flat timing read hold -25.6 ps at FF,
+       the tile's own misses of R9; the tile alone (run R20) reads hold
+       +22.7 ps at SS in flat timing and +6.8 ps at FF in sign-off, and the
+       top has not been rebuilt on it
    * - R15
      - minor
      - An interface solver built from tile modules at 16 slots would take
@@ -215,9 +221,9 @@ Second review
        routed tile's power under the sustained workload, its SRAM included,
        and fails if that figure is missing.
      - Top IR-drop run at sign-off.
-     - open: the tile's own run gives 10.2 mW (run R9), which sign-off
-       loads at each tile instance, and the top's bump feed points are
-       generated; the top has no routed database yet (run R10)
+     - run R17: sign-off's IR check on the routed top, with each tile
+       instance loaded by the routed tile's power, read 1.93% (13.5 mV)
+       against 2%; the tile itself reads 0.173% against 1% (run R20)
    * - S5
      - serious
      - A register stage for the north-row tiles' buses in the horizontal
@@ -228,5 +234,5 @@ Second review
        side-bus registers in the band and the tiles' boundary registers. The
        tile's port budgets allow for that crossing.
      - Floorplan check (no cell in a channel), and placed timing of the top.
-     - top placed in run R6 with the channels blocked; the floorplan check
-       has not run on the top yet
+     - run R17: the floorplan check on the routed top passes the channels
+       (10.80 um)

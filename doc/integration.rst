@@ -89,7 +89,9 @@ Nothing divides either clock.
 Both clocks carry 35 ps of setup and 8 ps of hold uncertainty, and the
 timing has a 5% derate on cells and nets, early and late. The SRAMs have a
 typical view only and carry 10%. Inputs are driven by ``BUFx2_ASAP7_75t_R``
-and outputs see 5 fF.
+and outputs see 5 fF. The tile itself is built with 20 fF on its outputs,
+about what the outer tiles' outputs carry across the channel to the spine,
+and each tile input meets a buffer first.
 
 ======================================  =====  ==========================  ===========
 ports                                   clock  max delay                   min delay

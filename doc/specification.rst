@@ -429,10 +429,16 @@ BUFx12f buffers in LVT, with clock wires estimated on M5 and routed on M4 to
 M6 (tile) or M4 to M7 (top). The builder gives every level of its trees the
 root buffer. The top's is BUFx16f. In the tile, where 45 clock gates each
 drive a tree of their own, it is BUFx8, and the builder adds no dummy loads.
-That took the tile's tree from 176.8 to 94.8 um2 (run R19).
+That took the tile's tree from 176.8 to 94.8 um2 (run R19). A leaf holds at
+most 12 sinks within 30 um at both levels. The gated trees of the tile's
+register file keep the builder's own leaves of up to 20 sinks, so on the
+global route every leaf whose registers see more than 60 ps of slew at SS
+gets a second driver of the same cell, fed from the same net, for its
+farther half (23 leaves in run R22). The clock slew limit is 60 ps at TT.
 
-The SRAM clock pins are taken off the net before the tree is built and then
-joined to the register leaf whose driver is nearest to each of them. At the top the tiles' clock pins are sinks
+The SRAM clock pins are taken off the net before the tree is built. Each then
+gets a driver of its own beside the pin, fed from the net above the register
+leaf nearest to it, so that the macro's wire does not load that leaf. At the top the tiles' clock pins are sinks
 with the insertion delay of the tile's views. The flow repairs setup and hold
 at SS and FF together after the tree and again on global-route parasitics,
 with ``scan_en`` and ``test_mode`` left free so that shift paths get hold

@@ -4,7 +4,7 @@
 set eco_setup_margin 10
 
 # Sign-off holds clock slew to 60 ps at TT. A buffer's output slew at TT is
-# about 0.7 of that at SS, and the wire's share is the same at both, so
-# 65 ps at SS leaves some room below the limit.
-set eco_clock_slew 65
+# about 0.7 of that at SS, and the wire's share is the same at both, so a
+# leaf over 60 ps at SS on the extracted routes is split.
+set eco_clock_slew 60
 source flow/eco.tcl

@@ -182,3 +182,6 @@ Records
 * ``R16_top_spine_head.rst``
 * ``R17_top_routed.rst``
 * ``R18_tile_eco_stalled.rst``
+* ``R19_tile_hold_and_area.rst``
+* ``R20_tile_routed.rst``
+* ``R21_top_global_route_tries.rst``
