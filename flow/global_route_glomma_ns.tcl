@@ -31,7 +31,8 @@ foreach net [[ord::get_db_block] getNets] {
 pin_access
 # Fifty rounds against overflow, and fifty more with the clock nets' rules
 # dropped, took over 45 minutes without ending (run R14): the remaining
-# overflow is left to detailed routing.
+# overflow is left to detailed routing, after the incremental routes too
+# (GRT-0232 on 4 overflowed edges at the band's junction in run R23).
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -47,19 +48,22 @@ report_stage grt_before_repair
 
 # repair on global-route parasitics
 set_placement_padding -global -left 1 -right 1
+repair_design
+global_route -start_incremental
+settle_near
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+# Split after the resizer's first repair: ahead of it, the repair that
+# followed stopped with EST-0104 (inconsistent parasitics state).
 if {[info exists grt_clock_slew]} {
   global_route -start_incremental
   split_slow_leaves $grt_clock_slew
   settle_near
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_clock_leaves.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_clock_leaves.rpt
   estimate_parasitics -global_routing
 }
-repair_design
-global_route -start_incremental
-settle_near
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp \
@@ -67,7 +71,7 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 settle_near
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
 
