@@ -54,6 +54,10 @@ The detailed route went from 13,850 markers through 4,153, 3,411, 378, 70,
 handful of markers, which is most of the difference from R20. Setup fell
 15.5 ps from the global route to final (R20: it rose 3 ps).
 
+The routed tile:
+
+.. image:: img/R22_ns_tile_routed.png
+
 Sign-off
 --------
 
@@ -124,7 +128,33 @@ Two tries, each one pass:
 Neither was taken into the flow, and neither was run to the end of a
 detailed route. The route time is open.
 
-Not run
--------
+ECO
+---
 
-No sign-off ``--record`` run was made on this database.
+``make eco-ns_tile THREADS=8`` on the routed tile (4,220 s) split 18
+leaves over 60 ps at SS on the extracted routes (60.1 to 114.3 ps; the
+worst leaf reads 114.3 ps at SS and 105.6 ps at TT, so on these wire-bound
+leaves TT is not much below SS). 84 cells were new, moved or resized and
+186 nets changed, and the route went from 3,681 markers to none. After
+repair the ECO's own report read setup +12.9 ps and hold +16.4 ps at SS,
+timed with no wires on the changed nets. Extracted after the route it
+read::
+
+    setup WNS (SS)          -20.1 ps
+    hold WNS (FF)           -64.4 ps      TNS -1,262.0 ps
+
+The worst hold path at FF captures through a split driver
+(``clkbuf_2_2__f_..._g_slot[5].g_phase[0].gated_clk_split``), whose input
+net now carries 47.2 fF and 71.3 ps of wire delay (214.1 ps of slew) from
+the gate's tree buffer. A second driver placed at the centre of the far
+sinks hangs on a long new wire of the net above, and the repair that follows
+the split cannot see that wire. The ECO's database was not taken on, so
+final and the views still come from the routed database.
+
+Sign-off record
+---------------
+
+``signoff run -j 6 --record signoff/ns_tile.toml`` on the routed tile wrote
+``runs/signoff.csv``, with the same figures as above::
+
+    SIGNOFF OPEN ns_tile (not signed off): 26 passed; open: clocks, electrical

@@ -36,6 +36,8 @@ R18  d519573  ns_tile    ECO          +10.0      0.0          +8.0    0         
 R19  53520cf  ns_tile    global rt.   +20.3      0.0          +8.2    0              3,970 um2   60.0%     input minimum, HB cells
 R20  3dec163  ns_tile    routed       +23.3      0.0          +6.8    0         0    3,934 um2   60.0%     tile of record, OPEN
 R21  8fd7967  glomma_ns  global rt.   -11.7      -37.3        +3.0    0                          52.1%     tries worse than R17
+R22  3b31f4c  ns_tile    routed       +4.5       0.0          +4.9    0         0    3,929 um2   59.9%     split leaves, OPEN
+R23  b00c004  glomma_ns  global rt.   -22.7      -81.6        -51.0   4              5,743 um2             tree net long, no route
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -49,7 +51,9 @@ its route was stopped. R17's
 figures are sign-off's (utilization from ``scripts/check_floorplan.tcl``,
 flat); its DRC column counts the detailed router's one short, and
 sign-off's DRC deck passed. R1's
-timing and area are those of its 16-slot placement, which was not kept.
+timing and area are those of its 16-slot placement, which was not kept. R23's figures
+are the flow's after repair at the global route, and its overflow is that of
+its first route, which is left to the detailed router.
 
 Bench
 -----
@@ -159,7 +163,7 @@ with ``test=queue_top``  29 of 30, 96.7%  20 of 20, 100%
 =======================  ===============  ===============
 
 ``signoff.csv`` holds the tile's main figures as written by ``signoff run
-signoff/ns_tile.toml --record`` on run R9.
+signoff/ns_tile.toml --record`` on run R22.
 
 Records
 -------
@@ -185,3 +189,5 @@ Records
 * ``R19_tile_hold_and_area.rst``
 * ``R20_tile_routed.rst``
 * ``R21_top_global_route_tries.rst``
+* ``R22_tile_clock_leaves.rst``
+* ``R23_top_on_r22_tile.rst``
