@@ -237,3 +237,50 @@ Second review
      - Floorplan check (no cell in a channel), and placed timing of the top.
      - run R17: the floorplan check on the routed top passes the channels
        (10.80 um)
+
+Found in runs
+-------------
+
+Faults that the plan did not foresee and a flow run brought out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - F1
+     - serious
+     - The tile's timing views gave each input a setup and a hold check taken
+       at the transition of the SDC's driving cell (about 15 ps) and no
+       transition limit, so neither the top's repair nor its sign-off saw the
+       transitions at the tiles' pins. On R25, 927 of the 1,256 data input
+       pins of the tiles took over 320 ps (up to 1.6 ns), and
+       ``u_tile_0/scan_in[2]`` read +160.1 ps of setup with the views and
+       -28.7 ps in flat timing.
+     - The views are written with no driving cell, each data input at 150 ps
+       at the slow end and 0 ps at the fast end, and the budget as each data
+       input's ``max_transition`` (``flow/abstract.tcl``,
+       ``doc/interface.rst``). The top's constants get a tie cell at each
+       load. Flat timing checks transition and load on the flat netlist.
+     - Flat timing's ``slew`` and ``capacitance`` checks at SS and FF in
+       ``make signoff``; the bad input ``tests/checks/slow_wires.tcl`` in
+       ``make ci``.
+     - run R26
+   * - F2
+     - serious
+     - Timing-driven global placement keeps the buffers of its own repair,
+       and left some on the top's feedthroughs far from their nets:
+       ``scan_in[33]`` at the north edge reached ``u_tile_6`` in the
+       north-east through a BUFx24 at the die's south-west corner, with
+       1,010 ps at the tile's pin and -148.0 ps of setup after the tree.
+     - The placement stage takes every buffer off the nets that join a port
+       to tile pins through buffers alone, and repairs them again from their
+       ends (``flow/feedthrough_buffers.tcl``).
+     - The top's placement and tree reports; sign-off's slack on the scan
+       inputs into the tiles.
+     - run R26

@@ -14,4 +14,6 @@ set eco_hooks(before_detailed_route) {
 # setup margin and clock slew at SS, as in the tile's ECO
 set eco_setup_margin 5
 set eco_clock_slew 65
+# each second driver of a split leaf beside the first, as in the tile (R24)
+set eco_split_place beside
 source flow/eco.tcl

@@ -147,6 +147,21 @@ bad_loop() {
 }
 step bad_loop bad_loop
 
+# flat timing of a tile with wires a hundred times too resistive must fail on slew
+bad_slew() {
+  DATABASE=$tile_placed NETLIST=$checks/slow_wires.v SPEF=$checks/slow_wires.spef \
+    openroad -exit -no_init tests/checks/slow_wires.tcl || return 1
+  if LEVEL=ns_tile TILE_NETLIST=$checks/slow_wires.v TILE_SPEF=$checks/slow_wires.spef \
+    sta -no_init -exit scripts/flat_timing.tcl > "$checks/slow_wires.txt"; then
+    cat "$checks/slow_wires.txt"
+    echo "flat_timing passed a tile whose wires are a hundred times too resistive"
+    return 1
+  fi
+  grep -E "^(PASS|FAIL) +(slew|capacitance) " "$checks/slow_wires.txt"
+  grep -Eq "^FAIL +slew +[1-9][0-9]* pins over their limit" "$checks/slow_wires.txt"
+}
+step bad_slew bad_slew
+
 echo "$passed passed, $failed failed"
 if (( failed )); then
   exit 1

@@ -396,6 +396,41 @@ foreach {delay title} {max setup min hold} {
 # write-back, must close in one cycle with no exception, in every tile and in
 # the interface solver's engine. An engine in which the flow's loop patterns
 # find no timed path fails, since its loop would otherwise go unreported.
+# Transition and load limits on the flat netlist. Sign-off reads the top with
+# the tiles' views, which carried no transition limit on their inputs up to
+# R25, so a slow transition into a tile was seen only here. Each count is
+# taken twice, from the report's lines and from the STA's own counter, and
+# the check fails when they disagree.
+foreach {check counter title} {-max_slew max_slew_violation_count slew
+                                 -max_capacitance max_capacitance_violation_count capacitance} {
+  capture text {report_check_types $check -violators -digits 1}
+  set pins {}
+  set unparsed {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
+      lappend pins [list $pin $limit $value]
+    } elseif {[regexp {VIOLATED} $line]} {
+      lappend unparsed $line
+    }
+  }
+  set counted [sta::$counter]
+  if {[llength $unparsed] || $counted != [llength $pins]} {
+    judge 0 $title [format "%d pins over their limit listed, %d counted, %d lines unparsed%s" [llength $pins] $counted \
+      [llength $unparsed] [expr {[llength $unparsed] ? ": [some $unparsed]" : ""}]]
+    continue
+  }
+  set worst ""
+  foreach row $pins {
+    if {$worst eq "" || [lindex $row 2] - [lindex $row 1] > [lindex $worst 2] - [lindex $worst 1]} {
+      set worst $row
+    }
+  }
+  judge [expr {[llength $pins] == 0}] $title \
+    [format "%d pins over their limit%s (%s, %s; none allowed)" [llength $pins] \
+       [expr {$worst eq "" ? "" : ", worst [lindex $worst 0]: [lindex $worst 2] against [lindex $worst 1]"}] \
+       $mode [string toupper $corner]]
+}
+
 proc loop_patterns {level} {
   source flow/$level.tcl
   return [list $loop_from $loop_to]
