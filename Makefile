@@ -86,8 +86,9 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 
 # An ECO on the routed database, with a level's own script where it has
 # one, run on its own. Final reads the database named by the fourth
-# argument below: at both levels the ECO's, after the Vt stage (runs R24
-# and R26).
+# argument below: in the tile the ECO's, after the Vt stage (run R24); at
+# the top the routed one, since the top's ECO has not been run to its end
+# (R17 stopped it, R26 had no time for it).
 build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl flow/clock_leaves.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
@@ -131,7 +132,7 @@ top_sources = flow/scan_stitch.tcl flow/settle_near.tcl flow/tile_nets.tcl
 build/ns_tile/reports/place_summary.txt: build/ns_tile/5_2_place.odb
 	@test -s $@
 $(eval $(call level_rules,ns_tile,,,8_vt.odb))
-$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt $(top_sources),build/ns_tile/9_final.gds,8_vt.odb))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt $(top_sources),build/ns_tile/9_final.gds,8_route.odb))
 
 # Timing views and LEF of a level, one session for each corner. The tile's
 # views are what the top is built with.

@@ -222,9 +222,9 @@ Second review
        routed tile's power under the sustained workload, its SRAM included,
        and fails if that figure is missing.
      - Top IR-drop run at sign-off.
-     - run R17: sign-off's IR check on the routed top, with each tile
-       instance loaded by the routed tile's power, read 1.93% (13.5 mV)
-       against 2%; the tile itself reads 0.173% against 1% (run R20)
+     - closed: sign-off's IR check on the routed top, with each tile
+       instance loaded by the routed tile's power, read 1.85% against 2% on
+       R25 (1.93% on R17); the tile itself reads 0.253% against 1% (R24)
    * - S5
      - serious
      - A register stage for the north-row tiles' buses in the horizontal
@@ -262,7 +262,7 @@ Faults that the plan did not foresee and a flow run brought out.
        pins of the tiles took over 320 ps (up to 1.6 ns), and
        ``u_tile_0/scan_in[2]`` read +160.1 ps of setup with the views and
        -28.7 ps in flat timing.
-     - The views are written with no driving cell, each data input at 150 ps
+     - The views are written with no driving cell, each data input at 200 ps
        at the slow end and 0 ps at the fast end, and the budget as each data
        input's ``max_transition`` (``flow/abstract.tcl``,
        ``doc/interface.rst``). The top's constants get a tie cell at each
@@ -270,7 +270,9 @@ Faults that the plan did not foresee and a flow run brought out.
      - Flat timing's ``slew`` and ``capacitance`` checks at SS and FF in
        ``make signoff``; the bad input ``tests/checks/slow_wires.tcl`` in
        ``make ci``.
-     - run R26
+     - open: the check fails on R25 (1,138 pins at SS) and passes its bad
+       input in ``make ci``; the top on the new views is routed in R26 but
+       not yet signed off
    * - F2
      - serious
      - Timing-driven global placement keeps the buffers of its own repair,
@@ -279,8 +281,10 @@ Faults that the plan did not foresee and a flow run brought out.
        north-east through a BUFx24 at the die's south-west corner, with
        1,010 ps at the tile's pin and -148.0 ps of setup after the tree.
      - The placement stage takes every buffer off the nets that join a port
-       to tile pins through buffers alone, and repairs them again from their
-       ends (``flow/feedthrough_buffers.tcl``).
+       or a cell to tile pins through buffers alone, and repairs them again
+       from their ends (``flow/tile_nets.tcl``).
      - The top's placement and tree reports; sign-off's slack on the scan
        inputs into the tiles.
-     - run R26
+     - fixed in R26: after the tree the worst scan input into a tile read
+       -2.4 ps instead of -148.0 ps; the global placer's trees into the tiles
+       are taken out the same way

@@ -255,21 +255,25 @@ parasitics in a session with one corner and no driving cell on any input
 takes the slow clock-to-output at every corner, and a driving cell's delay
 is counted into every arc.
 
-Every data input of the tile takes at most 150 ps of transition at its pin,
+Every data input of the tile takes at most 200 ps of transition at its pin,
 at every corner. ``write_timing_model`` gives each input one scalar setup
 and one scalar hold check, taken at the transition that the input has in the
 session that writes the view, and writes no transition limit. The views are
-therefore written with 150 ps on every data input at the slow end of the
+therefore written with 200 ps on every data input at the slow end of the
 timer's range, so that each setup check is taken at the budget, and 0 ps at
 the fast end, so that each hold check is taken at the fastest arrival; and
-each data input pin of the Liberty carries ``max_transition : 150``, which
+each data input pin of the Liberty carries ``max_transition : 200``, which
 the top's repair and its sign-off then hold. Up to run R25 the views were
 written at the transition of the SDC's driving cell (about 15 ps) with no
 limit: the top brought up to 1.6 ns to 927 of the tiles' 1,256 data input
 pins unrepaired, which sign-off with the views could not see, and
 ``u_tile_0/scan_in[2]`` read +160.1 ps of setup in the hierarchical timing
-and -28.7 ps in flat timing (run R26 gives the figures). The kit's SRAM views are typical only, so
-every arc of the tile's SS and FF views that passes through the coefficient
+and -28.7 ps in flat timing (run R26 gives the figures). At the top, each
+side-bus bit reaches the channel's two tiles through one buffer of its own
+at the channel's mouth (``flow/tile_nets.tcl``), up to 176 um from the
+farthest pin.
+
+The kit's SRAM views are typical only, so every arc of the tile's SS and FF views that passes through the coefficient
 store, and every slack through an SRAM at either level, is an estimate. The
 SRAM macros are the kit's abstracts and have no layout, so their cells in
 both GDS files are empty.

@@ -209,7 +209,7 @@ clear, and ``start`` and ``in_valid`` are ignored. From the first of them
 until the tile takes a ``start``, ``out_valid`` and ``done`` are low. A
 ``start`` at the next edge is taken.
 
-Every tile input but ``clk`` takes at most 150 ps of transition at its pin,
+Every tile input but ``clk`` takes at most 200 ps of transition at its pin,
 at every corner. The tile's Liberty views carry that limit on each data input
 (``max_transition``) and take each input's setup check at it; their hold
 checks are taken at 0 ps (``doc/integration.rst``, Views).

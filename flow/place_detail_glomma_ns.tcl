@@ -9,7 +9,8 @@ set_parasitics
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
-# The global placer's buffers on the feedthroughs go, and repair below
+# The global placer's buffers on the feedthroughs and on the trees into the
+# tiles go, and repair below
 # buffers those nets again from their ends.
 remove_feedthrough_buffers
 

@@ -7,7 +7,7 @@
 # they can be taken out and the net repaired again from its ends.
 proc feedthrough_buffers {} {
   set block [ord::get_db_block]
-  set found {}
+  set found [tile_buffer_trees]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
@@ -72,6 +72,56 @@ proc feedthrough_buffers {} {
   return [lsort -unique $found]
 }
 
+# Buffer trees that end on tile pins alone, from the output of any cell
+# other than a buffer. The timing-driven global placer's repair for the
+# tiles' input transitions leaves one buffered net for each tile pin, which
+# doubles the nets in the channel between the tile rows (R26's first try).
+proc tile_buffer_trees {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || $master eq "ns_tile"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set buffers {}
+      set tiles 0
+      set other 0
+      set nets [list $net]
+      while {[llength $nets] && !$other} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set name [[$load getMaster] getName]
+          if {$name eq "ns_tile"} {
+            incr tiles
+          } elseif {[string match BUF* $name] && [[$load findITerm Y] getNet] ne "NULL"} {
+            lappend buffers $load
+            lappend nets [[$load findITerm Y] getNet]
+          } else {
+            incr other
+          }
+        }
+        if {[llength [$current getBTerms]]} {
+          incr other
+        }
+      }
+      if {$tiles > 0 && !$other && [llength $buffers]} {
+        lappend found {*}$buffers
+      }
+    }
+  }
+  return $found
+}
+
 # Takes them out. remove_buffers strips every buffer of the design when its
 # argument names none, so the names go one by one and the count is checked.
 proc remove_feedthrough_buffers {} {
@@ -98,15 +148,21 @@ proc remove_feedthrough_buffers {} {
 # channel, which holds no cells, then carried two nets for each bit at the
 # spine: 3,654 overflow at the global route, 3,202 of it on M6 at the
 # channel's mouths. Here the tile pins of each net are grouped by the tile
-# edge that they stand on, and each group gets one buffer in the spine
-# beside the tiles, at the channel or at the band, driving only that group.
-# The group's net is kept from repair (dont_touch), so it stays one net
-# along the channel or the band. The clock has a tree of its own, and the
+# edge that they stand on, and each group gets one buffer driving only that
+# group: a row on the channel from the spine at the channel's mouth, a row
+# on the band from the band between its pins. The group's net is kept from
+# repair (dont_touch), so it stays one net. The clock has a tree of its own, and the
 # scan controls, which sign-off holds by case analysis, are left to repair.
 proc group_tile_loads {buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set lowest 1e12
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ns_tile"} {
+      set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
+    }
+  }
   set grouped 0
   set nets 0
   foreach net [$block getNets] {
@@ -126,7 +182,7 @@ proc group_tile_loads {buffer_cell} {
       set side [expr {[$box xMax] < $middle ? "west" : "east"}]
       dict lappend groups "$side [[$iterm getBBox] yMin]" $iterm
     }
-    if {[dict size $groups] < 2} {
+    if {[dict size $groups] == 0} {
       continue
     }
     incr nets
@@ -138,10 +194,22 @@ proc group_tile_loads {buffer_cell} {
         set box [[$iterm getInst] getBBox]
         lappend inner [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]
       }
-      set x [expr {$side eq "west" ? [tcl::mathfunc::max {*}$inner] + 0.5 * $dbu
-                                   : [tcl::mathfunc::min {*}$inner] - 2.5 * $dbu}]
-      # the channel lies under the upper row's pins, the band under the lower's
-      set y [expr {$edge - 4.0 * $dbu}]
+      if {$edge > $lowest} {
+        # a row on the channel: at the channel's mouth in the spine, the
+        # nearest cell rows
+        set x [expr {$side eq "west" ? [tcl::mathfunc::max {*}$inner] + 0.5 * $dbu
+                                     : [tcl::mathfunc::min {*}$inner] - 2.5 * $dbu}]
+        set y [expr {$edge - 4.0 * $dbu}]
+      } else {
+        # a row on the band: in the band, halfway between its pins, so that
+        # one net for each bit runs from the spine along the band. Put at
+        # the spine's corner (R26's second try), these buffers left 12,208
+        # overflow where the band meets the spine; left to repair (third
+        # try), each bit took two nets there, with 3,964 overflow.
+        set xs [lmap iterm $iterms {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {$edge - 13.5 * $dbu}]
+      }
       set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
       insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -154,5 +222,5 @@ proc group_tile_loads {buffer_cell} {
       incr grouped
     }
   }
-  puts "tile rows: $grouped row buffers on $nets nets that reach more than one row of tiles"
+  puts "tile rows: $grouped row buffers for $nets nets"
 }
