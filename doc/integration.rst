@@ -270,8 +270,10 @@ pins unrepaired, which sign-off with the views could not see, and
 ``u_tile_0/scan_in[2]`` read +160.1 ps of setup in the hierarchical timing
 and -28.7 ps in flat timing (run R26 gives the figures). At the top, each
 side-bus bit reaches the channel's two tiles through one buffer of its own
-at the channel's mouth (``flow/tile_nets.tcl``), up to 176 um from the
-farthest pin.
+at the channel's mouth, up to 176 um from the farthest pin, and the band's
+two tiles through one buffer in the band between their pins
+(``flow/tile_nets.tcl``). On R26, 31 tile pins were still over the budget,
+worst 253.7 ps.
 
 The kit's SRAM views are typical only, so every arc of the tile's SS and FF views that passes through the coefficient
 store, and every slack through an SRAM at either level, is an estimate. The

@@ -96,14 +96,14 @@ While the core is in reset (``doc/specification.rst``, Reset), ``inj_ready``,
 completes. ``step_start`` is ignored. While the APB domain is in reset,
 ``apb_pready`` is low. Both reset inputs may be asserted at any time.
 
-==========  ===========================================  ==============
-reset       effect                                       minimum length
-==========  ===========================================  ==============
-``rst_n``   ends any step, clears every control register, 64 ``clk``
-            returns the configuration to reset values     cycles
-``presetn`` clears the bridge only                        5 ``pclk``
-                                                          cycles
-==========  ===========================================  ==============
+===========  ==============================================  ==============
+reset        effect                                          minimum length
+===========  ==============================================  ==============
+``rst_n``    ends any step, clears every control register,   64 ``clk``
+             returns the configuration to reset values       cycles
+``presetn``  clears the bridge only                          5 ``pclk``
+                                                             cycles
+===========  ==============================================  ==============
 
 APB
 ---
@@ -120,20 +120,20 @@ Registers
 
 All registers are 32 bits and live in the core domain.
 
-======  ================  ====  ========  =====================================================
-offset  name              type  reset     fields
-======  ================  ====  ========  =====================================================
+======  ================  ====  ==========  =====================================================
+offset  name              type  reset       fields
+======  ================  ====  ==========  =====================================================
 0x000   ``ID``            RO    0x4E530001  identification
-0x004   ``STATUS``        RO,   0         bit 0 ``busy`` (a step runs), bit 1 ``start_error``
-                          W1C             (``step_start`` during a step, sticky, write 1 to
-                                          clear), bit 2 ``streaming`` (stream-in)
-0x008   ``LOAD_TARGET``   RW    0         bits 3:0: 0 to 7 tile, 8 trunk; others load nothing
-0x00C   ``LOAD_POINTER``  RW    0         bits 7:0: word address of the next coefficient word
-0x010   ``SCALE``         RW    0         bits 3t+2:3t: scale of tile t, bits 26:24: trunk scale
-0x014   ``STEP_CYCLES``   RO    0         cycles of the last step, first injection beat to
-                                          last voltage beat, both edges counted
-0x018   ``STEP_COUNT``    RO    0         bits 15:0: completed steps, wrapping
-======  ================  ====  ========  =====================================================
+0x004   ``STATUS``        RO,   0           bit 0 ``busy`` (a step runs), bit 1 ``start_error``
+                          W1C               (``step_start`` during a step, sticky, write 1 to
+                                            clear), bit 2 ``streaming`` (stream-in)
+0x008   ``LOAD_TARGET``   RW    0           bits 3:0: 0 to 7 tile, 8 trunk; others load nothing
+0x00C   ``LOAD_POINTER``  RW    0           bits 7:0: word address of the next coefficient word
+0x010   ``SCALE``         RW    0           bits 3t+2:3t: scale of tile t, bits 26:24: trunk scale
+0x014   ``STEP_CYCLES``   RO    0           cycles of the last step, first injection beat to
+                                            last voltage beat, both edges counted
+0x018   ``STEP_COUNT``    RO    0           bits 15:0: completed steps, wrapping
+======  ================  ====  ==========  =====================================================
 
 A write to ``LOAD_TARGET``, ``LOAD_POINTER`` or ``SCALE`` while a step runs
 has no effect and ends with ``apb_pslverr``. A write to ``LOAD_POINTER`` while

@@ -146,3 +146,122 @@ Fifth try: the global placer's buffers kept, its trees into the tiles taken out
 The global placer keeps its repair buffers again, and the placement stage
 takes out only those on feedthroughs and on buffer trees that end on tile
 pins alone, before the rows are buffered as in the fourth try.
+
+It took out 1,022 buffers (feedthroughs and trees into the tiles) and put
+665 row buffers on 386 nets. Placed +2.3 ps; after the tree +1.3 ps at SS
+and +7.2 ps at FF. The global route's first pass left 2,247 overflow (M6
+2,215) and 782,731 um of wire (R25: 714,786 um), its congestion report 32
+overflow on 31 gcells, all where the band meets the spine (x 170 to 180 um,
+y 0 to 40 um); before repair setup read -96.8 ps and hold -23.2 ps (R25:
+-113.7 ps and -15.2 ps). Repair split 5 clock leaves (62.1 to 75.3 ps), and
+the stage ended with 74 overflow in its last congestion report, setup
+-14.3 ps at SS (8 endpoints, the solver's product sum) and hold +9.0 ps at
+FF (R25: +10.2 ps and +9.7 ps, no overflow), in 1,221 s. This try went on to
+the detailed route.
+
+=====  ==============================  =========  ============  ==================
+try    change                          overflow   wire (um)     stopped at
+=====  ==============================  =========  ============  ==================
+R25    old views                       0          714,786       routed
+1      150 ps budget, ties,            3,654      794,000       global route
+       feedthrough buffers out
+2      row buffers at the spine,       12,208     1,014,239     global route
+       placer's buffers dropped
+3      channel rows only               3,964      835,995       global route
+4      band rows in the band           5,154      879,019       global route
+5      placer's buffers kept but       2,247      782,731       detailed route
+       those into the tiles
+=====  ==============================  =========  ============  ==================
+
+The overflow is the global router's after its first pass; the stage's
+repair and incremental routes follow it.
+
+The run
+-------
+
+The fifth try is the run of record, ``make gds-glomma_ns THREADS=8`` at
+commit ``9cc2e29`` (the flow of that commit; the top's final stage reads
+the routed database, since its ECO was not run in this session). Stage
+times: floorplan 7 s, global placement 144 s, placement 52 s, tree 501 s,
+global route 1,221 s, detailed route 2,277 s, final 133 s, GDS 10 s.
+
+The detailed route went from 26,676 markers after its first pass (R25:
+23,798) through 6,483, 5,975, 455, 85 and 43 to 7, and ended there after
+its last pass: 6 M6 shorts and one V6 cut spacing, all within 4 um of
+(175.5, 34.2) um, on ``west_out_valid[1]``, ``clknet_4_6_0_clk`` and
+``net14641`` against the supply straps and ``u_tile_1``'s obstruction at
+the tile's east edge, where the band meets the spine. The flow's final
+report read setup -27.1 ps at SS and hold -2.4 ps at FF.
+
+Sign-off, ``signoff run -j 8 --only timing,routing,placement --out
+build/signoff/glomma_ns_r26 signoff/glomma_ns.toml`` (DRC, LVS, power, IR
+and the function checks not run)::
+
+    FAIL  routing      3 of 6 items passed, 270 s
+    OPEN  electrical   6 of 13 items passed, 131 s
+    OPEN  slack        33 of 36 items passed, 131 s
+    OPEN  clocks       13 of 16 items passed, 316 s
+    SIGNOFF FAIL glomma_ns (not signed off): 6 passed; failed: routing; open: slack, clocks, electrical; not run: ...
+
+==================================  ==========================  ==========================
+sign-off item                       R25 (views without limit)   R26
+==================================  ==========================  ==========================
+setup at SS                         -7.9 ps, 4 endpoints        -25.2 ps, 25 endpoints
+hold at FF                          pass                        -2.4 ps, 3 endpoints
+clock slew at TT                    60.5 ps on 2 pins           67.8 ps on 1 pin
+port skew at SS                     pass                        69.4 ps on 32 of 611 port
+                                                                registers (at most 58.8)
+slew at SS, pins over 320 ps        187 (worst 919 ps)          320 (worst 817 ps)
+port buffers                        pass                        53 ports without one
+routing                             clean                       7 markers
+==================================  ==========================  ==========================
+
+R25's electrical figure did not count the tiles' pins, which had no limit
+in its views; R26's counts them against 200 ps: 31 of the 320 are tile
+pins, worst ``u_tile_2/in_data[9]`` at 253.7 ps (R25: 927 tile pins over
+320 ps, not counted). The worst setup path runs from ``u_config/scale[24]`` to
+the solver's register file; the scan input ``scan_in[9]`` into
+``u_tile_1`` (-27.1 ps in the flow's report) crosses the die from the
+north edge to the south-row tile through eight repeaters (583 ps from the
+port to the tile's pin). The 53 ports without a buffer are APB and stream
+ports that R25's run met through the global placer's kept buffers.
+
+Flat timing on the final netlists and SPEFs (``scripts/flat_timing.tcl``):
+
+=========================  ==================  ==================
+figure                     R25                 R26
+=========================  ==================  ==================
+setup, func, SS            -28.7 ps            -34.4 ps (TNS -350.7)
+hold, func, FF             +1.2 ps             -2.4 ps
+slew, func, SS             1,138 pins          330 pins (worst
+                           (worst 1,597.5 ps)  wire12844/A, 817.1 ps)
+slew, func, FF             743 pins            201 pins
+capacitance, func, SS      3 pins              17 pins (worst
+                                               u_tile_0/scan_out_buffer_3/Y,
+                                               112.2 fF)
+=========================  ==================  ==================
+
+In ``shift`` flat timing reads the same transition and load pins; setup
+passes at SS (+322.0 ps) and FF, hold passes at SS (+13.0 ps) and reads
+-2.4 ps at FF. The hierarchical setup (-25.2 ps) and flat setup (-34.4 ps)
+now lie 9 ps apart, against 20 ps on R25.
+
+Accumulate loop at SS in ``func`` (flat timing, R26): ``u_tile_0`` +49.7,
+``u_tile_1`` +49.7, ``u_tile_2`` +34.3, ``u_tile_3`` +46.3, ``u_tile_4``
++49.7, ``u_tile_5`` +49.6, ``u_tile_6`` +35.2, ``u_tile_7`` +47.0 ps; the
+solver +67.4 ps.
+
+.. image:: img/R26_glomma_ns_routed.png
+
+Open after this run
+-------------------
+
+* The seven route markers at ``u_tile_1``'s east edge: an ECO that routes
+  those three nets again, with the band's corner less crowded.
+* Setup, hold, port skew and clock slew at the top: the top's ECO
+  (``flow/eco_glomma_ns.tcl``, which splits slow leaves and repairs on the
+  extracted routes) has not been run to its end on any routed top.
+* The overflow at the band's corner, present in every try on the new views
+  and absent in R25.
+* The scan ports of the south-row tiles' chains stand at the north edge.
+* The ports without buffers.

@@ -40,6 +40,7 @@ R22  3b31f4c  ns_tile    routed       +4.5       0.0          +4.9    0         
 R23  b00c004  glomma_ns  global rt.   -22.7      -81.6        -51.0   4              5,743 um2             tree net long, no route
 R24  b9e1cd0  ns_tile    ECO, Vt      +11.5      0.0          +8.0    0         0    3,933 um2   59.9%     tile SIGNOFF PASS
 R25  0d7137e  glomma_ns  routed       -7.9       -18.0        +1.2    0         0    5,668 um2   50.9%     cells held at global rt.
+R26  9cc2e29  glomma_ns  routed       -25.2      -326.7       -2.4    74        7    6,105 um2             views' input budget
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -55,7 +56,11 @@ flat); its DRC column counts the detailed router's one short, and
 sign-off's DRC deck passed. R1's
 timing and area are those of its 16-slot placement, which was not kept. R23's figures
 are the flow's after repair at the global route, and its overflow is that of
-its first route, which is left to the detailed router.
+its first route, which is left to the detailed router. R26's timing is
+sign-off's timing, routing and placement checks only (no DRC), its overflow
+the last congestion report of its global-route stage, its DRC column the
+detailed router's markers, and its cell area sign-off's; its four earlier
+tries stopped at the global route (``R26_top_tile_input_transitions.rst``).
 
 Bench
 -----
