@@ -101,6 +101,13 @@ build/$(1)/8_vt.hash: flow/setup.tcl flow/$(1).tcl flow/vt_swap.tcl flow/report_
 build/$(1)/8_vt.odb: build/$(1)/8_vt.hash
 	$$(call run,$(1),8_vt,VT_INPUT=$(5) openroad -no_init -exit flow/vt_swap.tcl)
 
+# Hold endpoints that the route left, closed by Vt on the Vt stage's
+# database, where the level's final reads it (the top).
+build/$(1)/8_hold.hash: flow/setup.tcl flow/$(1).tcl flow/vt_hold.tcl flow/report_timing.tcl build/$(1)/8_vt.odb $(call sdc_files,$(1)) $(2) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/8_hold.odb: build/$(1)/8_hold.hash
+	$$(call run,$(1),8_hold,HOLD_SPEF=$(5) openroad -no_init -exit flow/vt_hold.tcl)
+
 build/$(1)/9_final.hash: flow/setup.tcl flow/$(1).tcl $(call stage_script,final,$(1)) flow/extract.tcl flow/report_timing.tcl build/$(1)/$(4) $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/9_final.odb: build/$(1)/9_final.hash
@@ -111,7 +118,7 @@ build/$(1)/9_final.def build/$(1)/9_final.v build/$(1)/9_final.spef: build/$(1)/
 build/$(1)/9_final.gds: flow/gds.sh build/$(1)/9_final.def $(3)
 	$$(call run,$(1),9_gds,flow/gds.sh $(1) $(3))
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) vt-$(1) hold-$(1) final-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 scan-$(1): build/$(1)/3_scan.odb
@@ -123,6 +130,7 @@ grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 eco-$(1): build/$(1)/8_eco.odb
 vt-$(1): build/$(1)/8_vt.odb
+hold-$(1): build/$(1)/8_hold.odb
 final-$(1): build/$(1)/9_final.odb
 gds-$(1): build/$(1)/9_final.gds
 endef
@@ -133,7 +141,7 @@ top_sources = flow/scan_stitch.tcl flow/settle_near.tcl flow/tile_nets.tcl flow/
 build/ns_tile/reports/place_summary.txt: build/ns_tile/5_2_place.odb
 	@test -s $@
 $(eval $(call level_rules,ns_tile,,,8_vt.odb,8_eco))
-$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt $(top_sources),build/ns_tile/9_final.gds,8_vt.odb,8_route))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt $(top_sources),build/ns_tile/9_final.gds,8_hold.odb,8_route))
 
 # Timing views and LEF of a level, one session for each corner. The tile's
 # views are what the top is built with.

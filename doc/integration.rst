@@ -175,14 +175,20 @@ supply pins, and an M8 and M9 mesh (1.6 um straps at a 21.6 um pitch) whose
 M9 straps are the block's supply pins.
 
 The supply is fed from micro-bumps. Each rail has its own array at a 50 um
-pitch, ``VDD`` at 25 um from the die's lower-left corner and ``VSS`` offset
-by half a pitch in both directions, which gives 40 ``VDD`` bumps (8 by 5)
-and 32 ``VSS`` bumps (8 by 4) on this die. A bump's pad is 16 um square and
-stands over the M9 strap of its net nearest the array position, and the
-supply enters at nine points 2 um apart along that strap under the pad.
-``make bumps`` writes these points from the grid into
-``signoff/glomma_ns.bumps.toml`` (360 ``VDD`` and 288 ``VSS`` points in run
-R17).
+pitch. Both arrays share their rows, the first 25 um from the south edge and
+then every 50 um, and ``VSS`` stands half a pitch east of ``VDD`` along
+them, which gives 40 bumps to each rail (8 by 5) on this die. A bump's pad
+is 16 um square and stands over the M9 strap of its net nearest the array
+position, and the supply enters at nine points 2 um apart along that strap
+under the pad. ``make bumps`` writes these points from the grid into
+``signoff/glomma_ns.bumps.toml`` (360 points for each rail).
+
+Until run R39 the ``VSS`` array was offset by half a pitch in both
+directions, which left it 32 bumps and a first row 50 um from the south
+edge. The band along that edge draws the top's densest current, and R36
+read 2.17% of drop on ``VSS`` at (205.1, 27.0) um against 1.72% on ``VDD``.
+The same routed layout with the shared rows read 1.86% on ``VSS`` and
+1.72% on ``VDD`` (R39).
 
 The drop at a tile's cells is the top's drop at the tile's supply pins plus
 the tile's own, so the 3% per rail is shared out between the levels.

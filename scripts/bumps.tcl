@@ -1,14 +1,18 @@
 # usage: DATABASE=build/glomma_ns/4_pdn.odb OUT=signoff/glomma_ns.bumps.toml openroad -exit -no_init scripts/bumps.tcl
 #
-# Each rail has its own bump array at a 50 um pitch, VSS offset from VDD by
-# half a pitch both ways. A bump's pad is 16 um square and sits over the M9
-# strap of its net nearest the array position, and the supply enters at
-# points along that strap under the pad.
+# Each rail has its own bump array at a 50 um pitch. Both arrays share their
+# rows, 25 um from the south edge and every 50 um after it, and VSS stands
+# half a pitch east of VDD along them, so that each rail has a row over the
+# band at the south edge, where the top's current is densest. (With VSS
+# offset both ways, its first row stood at 50 um, and R36 read 2.17% of drop
+# on VSS at (205.1, 27.0) um against 1.72% on VDD.) A bump's pad is 16 um
+# square and sits over the M9 strap of its net nearest the array position,
+# and the supply enters at points along that strap under the pad.
 
 set pitch 50.0
 set pad 16.0
 set step 2.0
-set offsets {VDD 25.0 VSS 50.0}
+set offsets {VDD {25.0 25.0} VSS {50.0 25.0}}
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -43,9 +47,9 @@ puts $out "\[power\]"
 set bumps 0
 foreach net_name {VDD VSS} {
   set points {}
-  set start [dict get $offsets $net_name]
-  for {set y $start} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
-    for {set x $start} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
+  lassign [dict get $offsets $net_name] start_x start_y
+  for {set y $start_y} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
+    for {set x $start_x} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
       set best {}
       foreach strap [dict get $straps $net_name] {
         lassign $strap strap_x low high
