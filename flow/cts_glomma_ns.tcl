@@ -568,8 +568,13 @@ detailed_placement
 write_db $build/6_cts_tree.odb
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp \
-  -repair_tns $repair_tns
+# Hold takes the kit's delay cells, as in the tile. With BUFx2 alone the
+# tree stage put 1,572 hold buffers in, 703 of them where the band meets the
+# spine beside u_tile_1 (506 on the injection inputs and their port
+# registers), and its global route overflowed there (784 gcells at 0.15).
+# With the delay cells it took 1,127, and the route had no overflow (R39).
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns
+repair_hold $hold_margin
 settle_near
 detailed_placement
 optimize_mirroring

@@ -191,6 +191,17 @@ block_area $spine_left $buffer_y [microns [$buffer_a xMin]] [microns [$buffer_a 
 block_area [microns [$buffer_b xMax]] $buffer_y $spine_right [microns [$buffer_b yMax]]
 block_area $spine_left [microns [$trunk_box yMin]] [microns [$trunk_box xMin]] [microns [$trunk_box yMax]]
 
+# The band's horizontal tracks past each side of the spine are its only way
+# to the spine's foot, so the band is kept free of cells for 12 um under the
+# tiles beside the spine and 2 um into it. In R36 41% of the M2 to M6 wires
+# across x = 176 um in the band belonged to nets whose cells all stood
+# between x = 164 and 190 um, and the global route overflowed there. With
+# the strips, the wires across that line at placement fell from 1,057 to
+# 696 (R39).
+set corner_strip 12.0
+block_area [expr {$spine_left - $corner_strip}] $bottom [expr {$spine_left + 2.0}] $south_row
+block_area [expr {$spine_right - 2.0}] $bottom [expr {$spine_right + $corner_strip}] $south_row
+
 # pins
 proc ports {patterns} {
   set ordered {}

@@ -16,7 +16,13 @@ dont_use_cells
 # with no capacity, which leaves M7 open there and puts no wire on M8. M7
 # carries only the buses that cross the tiles, so it keeps more tracks.
 set_routing_layers -signal M2-M8 -clock [lindex $clock_layers 0]-M8
-set_global_routing_layer_adjustment M2-M6 $layer_adjustment
+# At the level's 0.25 the first route of R36's tree database ended with 468
+# overflowed gcells, all where the band meets the spine beside u_tile_1,
+# and the detailed route left 22 M6 shorts there. With the band's corner
+# strips and delay cells for hold, the tree database of R39 routed without
+# overflow at 0.15 in 80 s, and was still in its rounds against overflow
+# after 18 of them at 0.25. M2 to M6 are under 30% used elsewhere.
+set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.1
 set_global_routing_layer_adjustment M8 1.0
 
@@ -133,8 +139,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before_repair [$inst getName] [list $inst [[$inst getMaster] getName]]
   }
 }
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp \
-  -repair_tns $repair_tns
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns
+repair_hold $hold_margin
 set held {}
 dict for {name entry} $before_repair {
   lassign $entry inst master
