@@ -20,8 +20,8 @@ set_routing_layers -signal M2-M8 -clock [lindex $clock_layers 0]-M8
 # overflowed gcells, all where the band meets the spine beside u_tile_1,
 # and the detailed route left 22 M6 shorts there. With the band's corner
 # strips and delay cells for hold, the tree database of R39 routed without
-# overflow at 0.15 in 80 s, and was still in its rounds against overflow
-# after 18 of them at 0.25. M2 to M6 are under 30% used elsewhere.
+# overflow at 0.15 in 80 s, and at 0.25 only after 7.5 minutes of rounds
+# against overflow. M2 to M6 are under 30% used elsewhere.
 set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.1
 set_global_routing_layer_adjustment M8 1.0
