@@ -340,6 +340,57 @@ judge [expr {$stray_nets == 0 && [llength $problems] == 0}] parasitics \
 # told the tree is built. The SPEF is read again afterwards, because a port
 # load set after it is otherwise timed without it.
 set clock_tree_built 1
+
+# The top's port budgets count from the register whose clock arrival is
+# nearest the mean of the top's registers (at_mean_arrival). Flat, that mean
+# would take in the tiles' registers as well, and R36's flat timing then
+# measured the budgets from a register inside u_tile_0, 27.7 ps later than
+# the top's own reference. At the top the reference is therefore chosen
+# among registers outside the tiles, by the same rule.
+proc top_mean_arrival {clock} {
+  foreach other [all_clocks] {
+    set_propagated_clock $other
+  }
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[regexp {^u_tile_\d+/} [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF" && $arrival ne ""} {
+      lappend pins [list $pin $arrival]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "top_mean_arrival: no register of the top on $clock"
+  }
+  set sum 0.0
+  foreach entry $pins {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  set best ""
+  foreach entry [lsort -index 0 -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins] {
+    lassign $entry pin arrival
+    if {$best eq "" || abs($arrival - $mean) < $best_off} {
+      set best $pin
+      set best_off [expr {abs($arrival - $mean)}]
+    }
+  }
+  puts [format "port budgets of %s from %s (%.1f ps, mean of %d top registers %.1f ps)" \
+          $clock [get_full_name $best] [get_property $best arrival_max_rise] [llength $pins] $mean]
+  return [list -clock $clock -reference_pin $best]
+}
+rename source flat_source
+proc source {args} {
+  set result [uplevel 1 [list flat_source {*}$args]]
+  if {$::level eq "glomma_ns" && [file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival {}
+    interp alias {} ::at_mean_arrival {} top_mean_arrival
+  }
+  return $result
+}
+
 if {[catch {capture sdc_messages {read_sdc $sdc}} message]} {
   judge 0 constraints "$sdc: $message"
   finish
