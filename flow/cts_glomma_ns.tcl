@@ -574,7 +574,24 @@ repair_design
 # registers), and its global route overflowed there (784 gcells at 0.15).
 # With the delay cells it took 1,127, and the route had no overflow (R39).
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns
+# The ports' own nets are left alone, so that the delay goes in behind each
+# port's buffer: placed in front of it, a delay cell at an input left the
+# port unbuffered, and the global-route stage's new port buffers (259)
+# then pushed the old ones up to 50 um along the crowded band (R40).
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    lappend port_nets $net
+  }
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
 repair_hold $hold_margin
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 settle_near
 detailed_placement
 optimize_mirroring

@@ -140,7 +140,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns
+# delay cells behind the ports' buffers, as in the tree stage
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    lappend port_nets $net
+  }
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
 repair_hold $hold_margin
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 set held {}
 dict for {name entry} $before_repair {
   lassign $entry inst master
