@@ -54,6 +54,8 @@ R36  4f752ef  both       routed, Vt   +26.9 /    0.0 /        +12.0   0 /       
                                       +23.1      0.0          -0.07   468       22   6,079 um2   51.4%     top FAIL
 R37  44abf7b  ns_tile    ECO, Vt      +14.2      0.0          +8.0    0         0    3,934 um2   60.0%     hold 8 ps: port skew FAIL
 R38  5a5fe3c  ns_tile    ECO, Vt      +18.9      0.0          +8.1    0         0    3,932 um2   59.9%     window gates: tile PASS
+R39  0a6d9b3  glomma_ns  global rt.                                   0                               corner strips, delay cells
+R40  0a6d9b3  glomma_ns  global rt.   -298.8     -386.1       +9.9    36                 6,149 um2             port buffers pushed: stopped
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -96,7 +98,11 @@ run and its databases were lost with the machine that held them
 (``R36_release_run.rst``): its figures are sign-off's, its overflow the top's
 global route's, its DRC column the router's markers and its utilization the
 floorplan check's. R37's and R38's figures are sign-off's, their
-utilization the floorplan check's on the final tile.
+utilization the floorplan check's on the final tile. R39 is a set of tries on R36's databases and on
+R40's placement and tree (``R39_top_corner_trials.rst``); its overflow is
+the first global route's of the tree database with all three changes. R40's
+figures are the flow's at the end of its global-route stage, its overflow
+the last incremental route's (``R40_top_corner_strips.rst``).
 
 Bench
 -----
@@ -240,3 +246,14 @@ Records
 * ``R25_top_on_r24_tile.rst``
 * ``R26_top_tile_input_transitions.rst``
 * ``R27_top_eco.rst``
+* ``R30_tile_gate_split.rst``
+* ``R31_top_fences.rst``
+* ``R32_tile_margins.rst``
+* ``R33_top_on_r32.rst``
+* ``R34_tile_area.rst``
+* ``R35_top_scan_sides.rst``
+* ``R36_release_run.rst``
+* ``R37_tile_hold_margin.rst``
+* ``R38_tile_window_gates.rst``
+* ``R39_top_corner_trials.rst``
+* ``R40_top_corner_strips.rst``
