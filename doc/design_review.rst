@@ -328,4 +328,10 @@ Faults that the plan did not foresee and a flow run brought out.
        slew pins; R36's global route ended with 468 overflowed gcells, all
        in the column x 170 to 180 um below y 60 um, with M6 guides inside
        ``u_tile_1``'s obstruction, and its route left 22 M6 shorts there
-       and 359 slew pins (``runs/R36_release_run.rst``)
+       and 359 slew pins (``runs/R36_release_run.rst``). Since R39 the band
+       is kept free of cells for 14 um beside each side of the spine, hold
+       repair uses the kit's delay cells behind the ports' buffers, and the
+       global route uses 0.15 on M2 to M6 (``runs/R39_top_corner_trials.rst``,
+       ``runs/R40_top_corner_strips.rst``). R41's global route had no
+       overflow in any of its routes, and its detailed route had 9 markers
+       left after 40 passes; no sign-off has read it yet
