@@ -333,5 +333,5 @@ Faults that the plan did not foresee and a flow run brought out.
        repair uses the kit's delay cells behind the ports' buffers, and the
        global route uses 0.15 on M2 to M6 (``runs/R39_top_corner_trials.rst``,
        ``runs/R40_top_corner_strips.rst``). R41's global route had no
-       overflow in any of its routes, and its detailed route had 9 markers
-       left after 40 passes; no sign-off has read it yet
+       overflow in any of its routes, and its detailed route had 8 markers
+       left after 43 passes; no sign-off has read it yet

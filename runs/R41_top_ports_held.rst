@@ -28,8 +28,8 @@ global route             396 s       first route without overflow (91 s);
                                      no port buffer added; 1,293 delay cells;
                                      setup -0.7 ps (SS), hold +10.0 ps (FF);
                                      no incremental route ended congested
-detailed route           over 2 h    9 markers from pass 19 to pass 42;
-                                     not finished
+detailed route           over 2 h    9 markers from pass 19 to pass 42,
+                                     8 after pass 43; not finished
 =======================  ==========  ==========================================
 
 The first global route took 91 s with no overflow, where R36's took 7 min
@@ -45,11 +45,10 @@ markers after pass 0 (R36: 29,108). It stood a little above R36's up to
 pass 5 (236 against 207) and fell faster after it (71 against 127 after
 pass 9, 14 against 110 after pass 12). It reached 9 markers at pass 19 and
 stayed there through pass 42, while R36's route ended at 22 after pass
-57. Pass 43, a pass over the stubborn tiles, then stood at 90% for more
-than 28 minutes, where R36's passes took 13 minutes at most. The
-run was still in that pass when the session's results were written, so
-this record has no routed database, no marker locations and no sign-off of
-the top. The first passes ran beside the tile's sign-off run and a CI run
+57. Pass 43, a pass over the stubborn tiles, took 36 min 39 s and left 8
+markers, where R36's passes took 13 minutes at most. The route was in pass
+44 when these results were written, so this record has no routed database,
+no marker locations and no sign-off of the top. The first passes ran beside the tile's sign-off run and a CI run
 (the first three passes took 37 minutes, R36's 32).
 
 The placed top (R40's placement, which R41 kept), with the band free of

@@ -56,7 +56,7 @@ R37  44abf7b  ns_tile    ECO, Vt      +14.2      0.0          +8.0    0         
 R38  5a5fe3c  ns_tile    ECO, Vt      +18.9      0.0          +8.1    0         0    3,932 um2   59.9%     window gates: tile PASS
 R39  0a6d9b3  glomma_ns  global rt.                                   0                               corner strips, delay cells
 R40  0a6d9b3  glomma_ns  global rt.   -298.8     -386.1       +9.9    36                 6,149 um2             port buffers pushed: stopped
-R41  c0e12e8  glomma_ns  detailed rt. -0.7       -0.7         +10.0   0         9        6,126 um2             port nets held: no overflow
+R41  c0e12e8  glomma_ns  detailed rt. -0.7       -0.7         +10.0   0         8        6,126 um2             port nets held: no overflow
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -105,7 +105,7 @@ the first global route's of the tree database with all three changes. R40's
 figures are the flow's at the end of its global-route stage, its overflow
 the last incremental route's (``R40_top_corner_strips.rst``). R41's
 timing figures are the flow's at the end of its global-route stage, its
-DRC column the detailed router's markers after pass 42, its route not
+DRC column the detailed router's markers after pass 43, its route not
 finished (``R41_top_ports_held.rst``).
 
 Bench
