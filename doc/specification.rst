@@ -303,9 +303,13 @@ access into a four-phase request and acknowledge handshake to the core. The
 address, write data and direction are held in ``pclk`` registers from the
 request until the acknowledge, and the read data and error flag in ``clk``
 registers from the acknowledge until the request drops, so every crossing is
-a qualified bus behind a two-flop synchronizer. While the core is in reset (as
+a qualified bus behind a two-flop synchronizer. The core takes no access
+while it is in reset, so a reset that cuts a read leaves the read data and
+error flag as the core last loaded them. While the core is in reset (as
 seen through a two-flop synchronizer in ``pclk``) an access completes with
-``apb_pslverr`` and no effect, and a pending request is dropped.
+``apb_pslverr`` and no effect, and a pending request is dropped; a read
+that the core took before its reset may instead end with its value and no
+error.
 
 Scan and clock gating
 ---------------------
@@ -573,7 +577,12 @@ the requirements.
        resets in each of those cycles, and ``rst_n`` alone in each of the 69
        ``clk`` cycles that the write spans. Each time the write has taken
        effect or not as ``apb_pslverr`` reports, no access is pending when
-       ``rst_n`` rises, and the next step is bit-exact.
+       ``rst_n`` rises, and the next step is bit-exact. Then ``rst_n`` alone
+       falls in each of the 69 ``clk`` cycles that a read of ``SCALE``
+       spans, with ``SCALE`` holding 0x785B3AA. Each read returns that value
+       without ``apb_pslverr`` or 0 with it, within the APB's bound, no
+       access is pending when ``rst_n`` rises, and ``SCALE`` reads 0
+       after the reset.
    * - accumulate into one slot on consecutive cycles
      - ``test=bypass``
      - The bypass count described below is at least 1.
@@ -582,9 +591,13 @@ the requirements.
      - The six-cycle count described below is at least 1, and no step is
        shorter than the schedule allows at six cycles.
 
-Only APB writes are swept through the reset cases. A read uses the same
-request and acknowledge handshake, and its data crosses with the
-acknowledge, so reads were not swept as well.
+The read sweep ends each read with one of the two outcomes the interface
+allows: the register's value without ``apb_pslverr`` where the core took the
+read before the reset reached it, and 0 with ``apb_pslverr`` where the bridge
+saw the core in reset first. In the sign-off bench run of ``test=reset_min
++seed=1 +verilator+rand+reset+2 +verilator+seed+7`` (run R42) the read takes
+6 ``pclk`` cycles after its setup phase, and of the 69 reads cut by
+``rst_n``, 58 return the value and 11 end with ``apb_pslverr``.
 
 The issue cycle of a row is not visible at the top's ports, so the two
 pipeline bounds are shown from the programs that the bench loads together

@@ -40,8 +40,9 @@ module ns_config (
     .q   (request_seen)
   );
 
-  // decode
-  assign pending = request_seen & !acknowledge;
+  // decode; no access is taken while the core is in reset, so the response that crosses
+  // to pclk keeps its value through a reset
+  assign pending = rst_n & request_seen & !acknowledge;
   assign mapped = (request_address[9:3] == 7'd0) & (request_address[2:0] != 3'd7);
   assign config_write = request_write & ((request_address == 10'd2) | (request_address == 10'd3) | (request_address == 10'd4));
   assign rejected = config_write & busy;

@@ -33,6 +33,7 @@ module glomma_ns_tb;
   localparam int APB_MIN_LATENCY = 5;
   localparam int APB_MAX_LATENCY = 9;
   localparam int APB_TIMEOUT = 40;
+  localparam logic [31:0] READ_SWEEP_SCALE = 32'h0785_B3AA;
   localparam int STALL_LIMIT = 4000;
   localparam int STEP_LIMIT = 1200;
   localparam realtime PCLK_HALF = 5.0;
@@ -1719,6 +1720,8 @@ module glomma_ns_tb;
   task automatic test_reset_min();
     int latency;
     int span;
+    int read_values;
+    int read_errors;
     bit error;
     logic [31:0] value;
     logic [31:0] pointer;
@@ -1795,6 +1798,47 @@ module glomma_ns_tb;
       reg_write(REG_SCALE, scale_word());
       run_step(k % case_steps);
     end
+
+    // rst_n at each clk cycle of a read of a register that holds a nonzero value: the read
+    // returns the value without apb_pslverr, or 0 with it
+    reg_write(REG_SCALE, READ_SWEEP_SCALE);
+    background_access(1'b0, REG_SCALE, '0);
+    wait_background();
+    if (bg_aborted || bg_error || bg_rdata != READ_SWEEP_SCALE)
+      fail($sformatf("reset_min: a clean read of SCALE returned %h with apb_pslverr %0d", bg_rdata, bg_error));
+    latency = bg_latency;
+    span = int'(((latency + 2) * 2 * PCLK_HALF) / period_ns) + 1;
+    read_values = 0;
+    read_errors = 0;
+    for (int k = 0; k < span; k++) begin
+      reg_write(REG_SCALE, READ_SWEEP_SCALE);
+      background_access(1'b0, REG_SCALE, '0);
+      wait_clk(k);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      if (bg_request || apb_in_use)
+        fail($sformatf("the read cut by rst_n at clk cycle %0d was still pending when rst_n rose", k));
+      if (bg_aborted)
+        fail($sformatf("the read cut by rst_n at clk cycle %0d aborted", k));
+      else if (bg_error && bg_rdata != 0)
+        fail($sformatf("the read cut by rst_n at clk cycle %0d returned %h with apb_pslverr", k, bg_rdata));
+      else if (!bg_error && bg_rdata != READ_SWEEP_SCALE)
+        fail($sformatf("the read cut by rst_n at clk cycle %0d returned %h without apb_pslverr, SCALE held %h",
+                       k, bg_rdata, READ_SWEEP_SCALE));
+      if (bg_latency > APB_MAX_LATENCY)
+        fail($sformatf("the read cut by rst_n at clk cycle %0d took %0d pclk cycles after setup", k, bg_latency));
+      if (bg_error)
+        read_errors++;
+      else
+        read_values++;
+      wait_core_reset_end();
+      wait_pclk(4);
+      core_reset_active = 1'b0;
+      reg_expect(REG_SCALE, 0, SCALE_MASK);
+    end
+    $display("reset_min: a read takes %0d pclk cycles after setup; of %0d reads cut by rst_n, %0d returned SCALE and %0d apb_pslverr",
+             latency, span, read_values, read_errors);
+    reg_write(REG_SCALE, scale_word());
+    run_step(0);
   endtask
 
   // main
