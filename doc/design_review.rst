@@ -153,7 +153,8 @@ First review
    * - R14
      - minor
      - Hold inside a block reads 4 to 6 ps worse in flat timing.
-     - The tile closes hold with 6 ps beyond the 8 ps uncertainty.
+     - The tile's flow repairs hold with an 8 ps margin beyond the 8 ps
+       uncertainty (sign-off +8.1 ps at FF, run R38).
      - The flat timing script at FF.
      - run R25: flat timing on the final netlists of both levels reads
        hold +1.2 ps at FF in both modes, at a top register

@@ -33,11 +33,12 @@ engine. The south-edge pin order below runs west to east in that
 orientation. MY and R180 reverse it, and MX and R180 turn the pin edge
 north. M8 and M9 over the block carry only its power mesh.
 
-Every signal pin of the top is 0.024 by 0.2 um on M5 at the die edge. Pins
-take every second M5 track (0.096 um) and skip the tracks under the M5
-strap pairs of the power grid, and each edge's row is centred on the spine.
-The exact positions are those of the routed layout. The east and west edges
-have no pins.
+The south and north pins of the top are 0.024 by 0.2 um on M5 at the die
+edge. They take every second M5 track (0.096 um) and skip the tracks under
+the M5 strap pairs of the power grid, and each of these edges' rows is
+centred on the spine. The side-edge scan pins on the west and east edges
+are 0.2 by 0.024 um on M4. The exact positions are those of the routed
+layout.
 
 ============  ==============================================================
 edge          ports
@@ -138,9 +139,10 @@ Liberty views are written.
 Inside the top, the tile's input delay is 60% of the period (705.6 ps) and
 its output delay 70% (823.2 ps), both counted from the tile's own mean
 arrival, because every tile port is registered inside the tile
-while the top carries the side buses across the die. The tile closes hold
-with 6 ps beyond the 8 ps uncertainty, since hold inside a block reads
-worse in flat timing than in its view.
+while the top carries the side buses across the die. The tile's flow
+repairs hold with an 8 ps margin beyond the 8 ps uncertainty, since hold
+inside a block reads worse in flat timing than in its view; the tile's
+sign-off reads hold +8.1 ps at FF (run R38).
 
 Resets
 ------

@@ -56,18 +56,20 @@ used.
 A node beat carries two 128-bit node words. Bits 95:0 of a node word are its
 three phase currents and bits 127:96 a header that the design stores and
 ignores. Node beats are used only during stream-in, 192 to a step, in node
-order. A node beat that arrives outside stream-in waits in the port register
-until the next step's stream-in.
+order. Stream-in begins at the edge after the one that sampled
+``step_start``, so a node beat accepted at that edge waits one cycle in the
+port register. A node beat that arrives outside stream-in waits in the port
+register until the next step's stream-in.
 
 A coefficient beat carries two 128-bit tile words (bits 127:0 first) or four
 64-bit trunk words (bits 63:0 first), written to the store that
 ``LOAD_TARGET`` names at ``LOAD_POINTER``, which advances by one for each word
 and wraps at the store's size. Coefficient beats are used while no step runs
 and during stream-in. A tile beat takes two cycles and a trunk beat four. A
-coefficient beat that arrives after stream-in waits in the port register until
-the step ends. Stream-in ends only once the 192nd node beat and every
-coefficient word accepted before it have been written, so a step never runs on
-a half-written store.
+coefficient beat accepted after the 192nd node beat, even before stream-in has
+ended, waits in the port register until the step ends. Stream-in ends only
+once the 192nd node beat and every coefficient word accepted before it have
+been written, so a step never runs on a half-written store.
 
 Voltage stream
 --------------
@@ -84,9 +86,13 @@ Step control
 
 ``step_start`` high at a rising edge while no step runs starts a step. While a
 step runs, ``step_start`` is ignored and sets ``STATUS.start_error``.
-``step_done`` is high for one cycle after the edge at which the last voltage
-beat was taken. A step runs from the edge that sampled ``step_start`` until
-that edge.
+A step ends at the edge that took its last voltage beat or, if a tile or
+the interface solver is still running its program then, once every tile and
+the solver are done. ``step_done`` is high for one cycle after the edge at
+which the step ends. A step runs from the edge that sampled ``step_start``
+until that edge, and a ``step_start`` sampled at the edge at which a step
+ends starts the next step. ``STEP_CYCLES`` counts to the last voltage beat
+in either case.
 
 Resets and ports
 ----------------
@@ -113,7 +119,8 @@ core has done the access, 5 to 8 ``pclk`` cycles after the setup phase. Byte
 strobes and protection are not used, and ``apb_paddr[1:0]`` is ignored. A read
 of an unmapped address returns 0 with ``apb_pslverr``, and a write to one has
 no effect and ends with ``apb_pslverr``. An access while the core is in reset
-ends with ``apb_pslverr`` and no effect, with read data 0.
+ends with ``apb_pslverr`` and no effect, with read data 0, at most 8 ``pclk``
+cycles after the setup phase.
 
 Registers
 ---------
@@ -128,16 +135,23 @@ offset  name              type  reset       fields
                           W1C               (``step_start`` during a step, sticky, write 1 to
                                             clear), bit 2 ``streaming`` (stream-in)
 0x008   ``LOAD_TARGET``   RW    0           bits 3:0: 0 to 7 tile, 8 trunk; others load nothing
-0x00C   ``LOAD_POINTER``  RW    0           bits 7:0: word address of the next coefficient word
+                                            and leave ``LOAD_POINTER`` unchanged
+0x00C   ``LOAD_POINTER``  RW    0           bits 7:0: word address of the next coefficient word;
+                                            with ``LOAD_TARGET`` 8 the word is ``pointer[6:0]``
+                                            of the 128-word trunk store, and the pointer
+                                            advances modulo 128
 0x010   ``SCALE``         RW    0           bits 3t+2:3t: scale of tile t, bits 26:24: trunk scale
 0x014   ``STEP_CYCLES``   RO    0           cycles of the last step, first injection beat to
                                             last voltage beat, both edges counted
 0x018   ``STEP_COUNT``    RO    0           bits 15:0: completed steps, wrapping
 ======  ================  ====  ==========  =====================================================
 
+Bits outside the named fields read 0 and ignore writes.
+
 A write to ``LOAD_TARGET``, ``LOAD_POINTER`` or ``SCALE`` while a step runs
-has no effect and ends with ``apb_pslverr``. A write to ``LOAD_POINTER`` while
-a coefficient beat is being written takes effect after that beat's words. A
+has no effect and ends with ``apb_pslverr``. A write to ``LOAD_TARGET`` or
+``LOAD_POINTER`` while a coefficient beat is being written takes effect after
+that beat's words, so a beat's words never split between two stores. A
 write to ``STATUS`` clears the error bits whose write data bit is 1, and is
 allowed at any time. Writes to read-only fields are ignored without error.
 
@@ -154,7 +168,7 @@ case                                        outcome
 ==========================================  ============================================
 ``step_start`` during a step                ignored, ``STATUS.start_error`` set
 coefficient beat during stream-in           written, stream-in waits for it to finish
-coefficient beat after stream-in            waits in the port register until step end
+coefficient beat after the 192nd node beat  waits in the port register until step end
 node beat while no step runs                waits in the port register until stream-in
 ``volt_ready`` low                          the beat holds, the tiles stall as needed
 gaps on ``inj_valid``                       cost their cycles only

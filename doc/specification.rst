@@ -180,8 +180,11 @@ wrong value, except for the overflow bound, which the generator alone holds.
 * A tile fetch of a node's ``z`` is placed at least six rows after the last
   row of the block that writes that ``z``.
 * Every phase sum meets the overflow bound.
-* A tile program holds at most 256 words and a trunk program at most 128, and
-  uses only slots below ``SLOTS`` (and 31 as an operand for the junction).
+* A tile program holds at most 256 words and a trunk program at most 128. A
+  tile program uses only slots below ``SLOTS`` and a trunk program only the
+  interface solver's 9 slots (0 to 8), each also 31 as an operand for the
+  junction. A trunk program that names slot 9, 10 or 11 stalls the step for
+  good.
 
 The generator in ``model/`` rejects a subtree that breaks any of these, or one
 whose bound can only be met by a scale it was told not to use.
@@ -425,8 +428,9 @@ Clocks
 ``clk`` and ``pclk`` are the only clocks and nothing divides them. The top's
 ``clk`` tree must allow for the tile's own insertion delay from its views, and
 the SRAM clock pins hang on the register tree, not on a separate macro tree.
-The tile closes hold with 6 ps beyond the 8 ps uncertainty, because hold
-inside a block reads worse in flat timing.
+The tile's flow repairs hold with an 8 ps margin beyond the 8 ps
+uncertainty, because hold inside a block reads worse in flat timing; the
+tile's sign-off reads hold +8.1 ps at FF (run R38).
 
 The trees are built by the tree builder from a root buffer and BUFx4 to
 BUFx12f buffers in LVT, with clock wires estimated on M5 and routed on M4 to
@@ -436,9 +440,10 @@ drive a tree of their own, it is BUFx8, and the builder adds no dummy loads.
 That took the tile's tree from 176.8 to 94.8 um2 (run R19). A leaf holds at
 most 12 sinks within 30 um at both levels. The gated trees of the tile's
 register file keep the builder's own leaves of up to 20 sinks, so on the
-global route every leaf whose registers see more than 60 ps of slew at SS
+global route every leaf whose registers see more than 50 ps of slew at SS
 gets a second driver of the same cell, fed from the same net, for its
-farther half (23 leaves in run R22). The ECO stage splits the leaves still
+farther half (92 leaves in run R42; the top splits its leaves above 60
+ps). The ECO stage splits the leaves still
 over 70 ps at SS on the extracted routes, each new driver beside the first
 (4 leaves in run R24). The clock slew limit is 60 ps at TT.
 
