@@ -99,7 +99,7 @@ reason = "the access is held in pclk registers from the request until the acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.response_data", "u_config.response_error"]
-reason = "read data and error are held in clk registers from the acknowledge until the request drops, and the bridge takes them only behind the synchronized acknowledge"
+reason = "read data and error are held in clk registers from the acknowledge until the request drops, through a core reset too, since the core takes no access while it is in reset, and the bridge takes them only behind the synchronized acknowledge"
 
 [[allow]]
 what = "constant_output"
