@@ -68,7 +68,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [get_pins $name]
     set cell [get_cells -of_objects $pin]
     set ref [get_property $cell ref_name]
-    if {[regexp {^(SDFH|DFFH|ICG|DHL|DLL)} $ref] || [dict exists $slowed [get_full_name $cell]]} {
+    # Clock gates and latches keep their Vt. A flop may take the slower
+    # one: R42's two misses were scan hops whose only other cell was a
+    # delay cell already in RVT, launched 83 ps before the capturing flop's
+    # clock.
+    if {[regexp {^(ICG|DHL|DLL)} $ref] || [dict exists $slowed [get_full_name $cell]]} {
       continue
     }
     set slack [get_property $pin slack_max]
