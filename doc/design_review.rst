@@ -272,9 +272,10 @@ Faults that the plan did not foresee and a flow run brought out.
        ``make signoff``; the bad input ``tests/checks/slow_wires.tcl`` in
        ``make ci``.
      - open: the check fails on R25 (1,138 pins at SS) and passes its bad
-       input in ``make ci``; on R36, the release run, flat timing finds 350
-       pins over their limit at SS (worst 1,626.2 ps, a scan input inside
-       the solver); how many of them are tiles' inputs was not counted
+       input in ``make ci``; on R42 flat timing finds 95 pins over their
+       limit at SS (worst 639.4 ps, ``wire13775/A``, a spine wire buffer's
+       input) and none over its load; how many of them are tiles' inputs was
+       not counted
    * - F2
      - serious
      - Timing-driven global placement keeps the buffers of its own repair,
@@ -307,7 +308,8 @@ Faults that the plan did not foresee and a flow run brought out.
        scan outputs of the south-row tiles over 92.16 fF (up to 111.4 fF),
        which ran to ports at the north edge; with those ports moved to the
        side edges (R35), R36's sign-off sees one, ``u_tile_7/scan_out[2]``
-       at 99.2 fF
+       at 99.2 fF; R42's sign-off and flat timing see none, at every
+       corner in both modes
    * - F4
      - serious
      - Where the band meets the spine (x 170 to 180 um, y 0 to 50 um) the
@@ -333,6 +335,8 @@ Faults that the plan did not foresee and a flow run brought out.
        is kept free of cells for 14 um beside each side of the spine, hold
        repair uses the kit's delay cells behind the ports' buffers, and the
        global route uses 0.15 on M2 to M6 (``runs/R39_top_corner_trials.rst``,
-       ``runs/R40_top_corner_strips.rst``). R41's global route had no
-       overflow in any of its routes, and its detailed route had 8 markers
-       left after 43 passes; no sign-off has read it yet
+       ``runs/R40_top_corner_strips.rst``). In R42 no global route
+       overflowed, the detailed route left one M3 marker at the spine's
+       foot, which the route-fix stage cleared, and sign-off's routing, DRC
+       and LVS pass (``runs/R42_top_apb_read_repair.rst``); 91 slew pins
+       stay on the spine's long spans

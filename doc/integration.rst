@@ -124,9 +124,11 @@ registers, not from the clock pin. An input delay of 470 ps therefore means
 that the data reaches the pin 470 ps after the clock edge reaches the
 average register inside the block, and a neighbour whose registers are
 clocked at that same mean arrival can use the budget as it stands. In run
-R17 the mean arrival of ``clk`` at the top's registers was 544.7 ps after
-the ``clk`` pin at SS, after the tree (the flow's figure). The chip's clock
-tree should balance the engine's port registers to that arrival.
+R42 the mean arrival of ``clk`` at the top's registers is 559.2 ps after
+the ``clk`` pin at SS, on the routed tree with extracted parasitics
+(sign-off's figure, from which its port budgets count). The chip's clock
+tree is to balance the engine's port registers to that arrival, and the
+port budgets count from it.
 
 Before the clock tree is built the SDC counts the budgets from the clock's
 edge at the pin instead. Each SDC takes the reference register from the

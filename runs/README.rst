@@ -57,6 +57,8 @@ R38  5a5fe3c  ns_tile    ECO, Vt      +18.9      0.0          +8.1    0         
 R39  0a6d9b3  glomma_ns  global rt.                                   0                               corner strips, delay cells
 R40  0a6d9b3  glomma_ns  global rt.   -298.8     -386.1       +9.9    36                 6,149 um2             port buffers pushed: stopped
 R41  c0e12e8  glomma_ns  detailed rt. -0.7       -0.7         +10.0   0         8        6,126 um2             port nets held: no overflow
+R42  968a487  both       routed, Vt   +18.9 /    0.0 /        +8.1 /  0 /       0 /  3,932 um2   59.9% /   APB read repair: tile PASS,
+                                      +2.7       0.0          +1.0    0         0    6,063 um2   51.3%     top OPEN
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -106,7 +108,11 @@ figures are the flow's at the end of its global-route stage, its overflow
 the last incremental route's (``R40_top_corner_strips.rst``). R41's
 timing figures are the flow's at the end of its global-route stage, its
 DRC column the detailed router's markers after pass 43, its route not
-finished (``R41_top_ports_held.rst``).
+finished (``R41_top_ports_held.rst``). R42 built both levels on a new
+machine; its figures are sign-off's on the top's layout after the
+route-fix and hold stages of ``968a487``, its overflow the global route's,
+its DRC column the markers after the route-fix stage and its utilization
+the floorplan check's (``R42_top_apb_read_repair.rst``).
 
 Bench
 -----
@@ -262,3 +268,4 @@ Records
 * ``R39_top_corner_trials.rst``
 * ``R40_top_corner_strips.rst``
 * ``R41_top_ports_held.rst``
+* ``R42_top_apb_read_repair.rst``
