@@ -200,8 +200,8 @@ the tile's own, so the 3% per rail is shared out between the levels.
 ==========  =========  ======================================  ======================
 level       share      measured (estimate)                     power (estimate)
 ==========  =========  ======================================  ======================
-top         2%         2.17%, 15.2 mV on VSS (R36, over)       105.5 mW (R36)
-tile        1%         0.25% (R36)                             9.48 mW (R36)
+top         2%         1.84%, 12.9 mV on VSS (R42)             104.9 mW (R42)
+tile        1%         0.25% (R42)                             9.48 mW (R42)
 ==========  =========  ======================================  ======================
 
 The power and the drops are estimates, because the SRAM power is counted at

@@ -23,9 +23,10 @@ signoff/glomma_ns.toml --only design,bench``:
 =====================  ====================================================
 RTL                    result
 =====================  ====================================================
-before the repair      ``BENCH FAIL reset_min: the read cut by rst_n at clk
-(``04b6a12``)          cycle 11 returned 00000000 without apb_pslverr, SCALE
-                       held 0785b3aa``; the other 11 runs pass
+before the repair      BENCH FAIL in reset_min: the read cut by ``rst_n`` at
+(RTL of ``04b6a12``)   ``clk`` cycle 11 returned 00000000 without
+                       ``apb_pslverr`` while ``SCALE`` held 0785b3aa; the
+                       other 11 runs pass
 after (``3d30d4a``)    16 of 16 items passed; the read takes 6 ``pclk``
                        cycles after setup, and of the 69 cut reads 58
                        return ``SCALE`` and 11 end with ``apb_pslverr``
@@ -103,9 +104,82 @@ route fix                2,152 s     the flop moved to x 180.630 um and the
 Vt stage                 215 s       139 cells to SLVT, setup +7.1 ps (SS)
 hold stage               210 s       6 flops from LVT to RVT, hold +1.0 ps
                                      (FF), setup unchanged
-final, GDS               171 s, 15 s 40,411 cells, 6,133.3 um2
+final, GDS               186 s       40,411 cells, 6,133.3 um2
 =======================  ==========  ==========================================
 
-FINAL_SIGNOFF
+The copy's first sign-off read the tile's GDS of the copy, which ``make``
+had streamed again there (its header differs from the one that the tile's
+sign-off judged), so ``levels`` failed and the tiles' power was left out
+(29.1 mW). With the tile's judged GDS put back and the top's GDS streamed
+again, ``signoff run -j 8 signoff/glomma_ns.toml`` (2,341 s for its DRC,
+beside a CI run) ended::
+
+    SIGNOFF OPEN glomma_ns (not signed off): 27 passed; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` was not applicable only because the copy's folder has no lock
+beside it; ``signoff run --only lock`` in the checkout passes with this
+pending list.
+
+=======================================  ==================================
+top figure, sign-off                     R42
+=======================================  ==================================
+setup at SS (func)                       +2.7 ps (``volt_ready`` to
+                                         ``u_sequencer/step_count[14]``)
+hold at FF                               +1.0 ps
+port skew of ``clk`` at SS               60.9 ps (at most 58.8 ps: open),
+                                         67 of 611 port registers over,
+                                         earliest ``u_feeder/beat[37]`` at
+                                         498.3 ps against the mean 559.2 ps
+clock slew at TT                         58.9 ps (at most 60 ps)
+mean arrival of ``clk`` at the top's     559.2 ps at SS, 418.8 ps at TT,
+registers                                341.3 ps at FF
+slew at SS                               91 pins over (open), worst
+                                         ``wire13775/A`` 639.4 ps
+port buffers                             40 scan outputs driven with no
+                                         buffer (open)
+routing, DRC (214 of 1,066 windows),     pass
+LVS, equivalence, gate-level
+simulation, levels
+IR drop                                  VSS 1.84% (12.9 mV), VDD 1.44%
+power (TT, workload)                     104.9 mW
+cell area, utilization (floorplan        6,063.0 um2; 51.3% flat, SLVT 2.0%
+check)
+=======================================  ==================================
+
+The project's checks (``scripts/signoff.sh``'s commands, run beside the
+sign-off) on the final databases of the copy:
+
+=======================================  ==================================
+check                                    result
+=======================================  ==================================
+floorplan, both levels                   pass; top 51.3% flat, SLVT 2.0%,
+                                         widest channel 10.80 um; tile
+                                         59.9%, SLVT 1.3%
+flat timing, func, SS                    setup +4.2 ps, hold pass; 95 pins
+                                         over their transition limit (FAIL,
+                                         listed); accumulate loops +35.9
+                                         ps (``u_tile_2``) to +45.5 ps,
+                                         solver +44.7 ps
+flat timing, func, FF                    setup pass, hold +1.0 ps; 51 slew
+                                         pins (FAIL, listed)
+flat timing, shift, SS and FF            setup and hold pass; 95 and 51
+                                         slew pins (FAIL, listed)
+flat mean arrival of ``clk``             600.2 ps at SS over the top's 5,861
+                                         registers outside the tiles
+scan shift                               tile 5 chains, 1,894 cycles; top
+                                         44 chains, 4,160 cycles: pass
+four-state reset simulation              pass at both levels
+=======================================  ==================================
+
+The flat mean arrival reads 41 ps later than sign-off's, which times the
+tiles by their Liberty views; the reason was not looked into. The
+integration notes give sign-off's figure, from which the top's port budgets
+count.
+
+Still open: the port skew (the feeder's injection registers 61 ps before
+the mean), the 91 slew pins on the spine's wire buffers, and the 40 scan
+outputs without a port buffer. The route-fix and hold stages ran in a
+copy of the build folder; ``make`` in the checkout reruns them from the
+routed database.
 
 .. image:: img/R42_glomma_ns_routed.png
