@@ -11,6 +11,12 @@ before the reset. Commit ``3d30d4a`` puts the core reset into the
 configuration block's ``pending`` term, so no access is taken while the
 core is in reset and the response holds its value through the reset.
 
+The acknowledge itself still clears at the first edge of a core reset,
+while the request may still be held. That was found by reading the RTL and
+left as it is: the bridge then either takes the held read data (the value,
+no error) or sees the core in reset (``apb_pslverr``), and the read sweep
+below shows both outcomes.
+
 Bench
 -----
 
