@@ -124,7 +124,12 @@ build/$(1)/9_final.odb: build/$(1)/9_final.hash
 build/$(1)/9_final.def build/$(1)/9_final.v build/$(1)/9_final.spef: build/$(1)/9_final.odb
 	@test -s $$@
 
-build/$(1)/9_final.gds: flow/gds.sh build/$(1)/9_final.def $(3)
+# The stream, like every stage, reruns when its inputs' content changes:
+# by dates, a new checkout streamed the tile's GDS again, and the top's
+# sign-off then read a GDS that the tile's had not judged.
+build/$(1)/9_gds.hash: flow/gds.sh build/$(1)/9_final.def $(3) FORCE
+	$$(call hash,)
+build/$(1)/9_final.gds: build/$(1)/9_gds.hash
 	$$(call run,$(1),9_gds,flow/gds.sh $(1) $(3))
 
 .PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) fix-$(1) eco-$(1) vt-$(1) hold-$(1) final-$(1) gds-$(1)

@@ -362,6 +362,75 @@ for {set round 0} {$round < 16} {incr round} {
 puts [format "free registers delayed by %d buffers in %d rounds: gated %.1f ps, free %.1f ps" \
   $delay_count $round [mean_arrival $gated] [mean_arrival $free]]
 
+# Hanging a gate one level higher moves its registers by a whole level of
+# the tree (42 to 57 ps at SS in R42), and the mean that the hoisting aims
+# at moves once the free registers are delayed. In R42 the feeder's port
+# gate, 1.2 ps over its limit after one level, was hung a second one and
+# its registers came 50 ps before the registers' mean here; after routing
+# the earliest stood 60.9 ps before the mean at SS, over sign-off's port
+# skew bound of 58.8 ps (5% of the period). Each gate of registers that
+# capture the stream and step inputs whose mean stands more than
+# port_early_tolerance (ps) before port_limit, now taken from the
+# registers' mean, gets delay buffers in front of its clock pin, one at a
+# time.
+set port_early_tolerance 10.0
+proc gate_clock_pin {pin} {
+  set current $pin
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [get_nets -of_objects $current]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    }
+    set current [get_pins -quiet -of_objects $cell -filter "lib_pin_name==A"]
+    if {[llength $current] != 1} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [mean_arrival $pins] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set port_limit [expr {[mean_arrival $registers] - 25.0}]
+set port_gate_delays 0
+dict for {gate_name pins} $gate_groups {
+  set captures 0
+  foreach pin $pins {
+    if {[dict exists $port_captures [get_full_name [get_cells -of_objects $pin]]]} {
+      incr captures
+    }
+  }
+  if {2 * $captures <= [llength $pins]} {
+    continue
+  }
+  set gate_pin [gate_clock_pin [lindex $pins 0]]
+  if {$gate_pin eq ""} {
+    error "no clock gate found above [get_full_name [lindex $pins 0]]"
+  }
+  set count 0
+  while {[mean_arrival $pins] < $port_limit - $port_early_tolerance && $count < 4} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $gate_pin] -location [pin_location $gate_pin] \
+      -buffer_name port_gate_delay -net_name port_gate_delay
+    estimate_parasitics -placement
+    incr count
+    incr port_gate_delays
+  }
+  set mean [mean_arrival $registers]
+  lassign [arrival_range $pins] earliest middle latest
+  puts [format "  %s: %d registers, %d capture ports, %d delay buffers; %.1f / %.1f / %.1f ps from the mean %.1f ps" \
+    $gate_name [llength $pins] $captures $count [expr {$earliest - $mean}] [expr {$middle - $mean}] \
+    [expr {$latest - $mean}] $mean]
+}
+puts "port gates delayed by $port_gate_delays buffers"
+
 # tiles
 # Each tile's flops sit at its pin's arrival plus its own insertion delay,
 # which its view gives as min and max clock tree paths. The tiles get a feed

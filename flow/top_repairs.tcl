@@ -1,8 +1,10 @@
 # Outputs that logic drives straight to the port get a buffer of their own
 # beside the port, as sign-off's port check asks: in R26, where placement no
 # longer kept the global placer's buffers on the ports, 53 ports met logic
-# (volt_valid from an AND2, apb_pready and others). Inputs get theirs from
-# buffer_bare_inputs.
+# (volt_valid from an AND2, apb_pready and others). A tile's output is
+# logic too: counting standard cells alone, R42 left the 40 scan outputs
+# that the tiles drive straight to their ports without a buffer. Inputs get
+# theirs from buffer_bare_inputs.
 proc buffer_bare_outputs {} {
   set block [ord::get_db_block]
   set added 0
@@ -14,7 +16,7 @@ proc buffer_bare_outputs {} {
     set bare 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master getType] eq "CORE" && ![regexp {^(BUF|INV|TIE)} [$master getName]]} {
+      if {[$master isBlock] || ([$master getType] eq "CORE" && ![regexp {^(BUF|INV|TIE)} [$master getName]])} {
         set bare 1
       }
     }
