@@ -88,8 +88,8 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 # one, run on its own. Final reads the database named by the fourth
 # argument below, the Vt stage's, and the Vt stage the one named by the
 # fifth: in the tile the ECO's (run R24), at the top the routed one after
-# its markers are mended (R42), since no run of the top's ECO has improved
-# on its route (R27 to R29).
+# its markers (R42) and its slow clock sinks (R43) are mended, since no run
+# of the top's ECO has improved on its route (R27 to R29).
 build/$(1)/8_eco.hash: flow/setup.tcl flow/$(1).tcl flow/eco.tcl flow/clock_leaves.tcl $(call stage_script,eco,$(1)) flow/extract.tcl flow/extract_routed.tcl flow/report_timing.tcl build/$(1)/8_route.odb $(call sdc_files,$(1)) $(2) FORCE
 	$$(call hash,$(THREADS))
 build/$(1)/8_eco.odb: build/$(1)/8_eco.hash
@@ -102,6 +102,14 @@ build/$(1)/8_fix.hash: flow/setup.tcl flow/$(1).tcl flow/route_fix.tcl flow/extr
 	$$(call hash,$(THREADS))
 build/$(1)/8_fix.odb: build/$(1)/8_fix.hash
 	$$(call run,$(1),8_fix,openroad -no_init -exit flow/route_fix.tcl)
+
+# Register clock pins over the clock slew target after the route fix,
+# mended by moving dummy loads and far sinks or by a second leaf driver
+# (flow/net_fix.tcl), with the database's extraction.
+build/$(1)/8_nets.hash: flow/setup.tcl flow/$(1).tcl flow/net_fix.tcl flow/clock_leaves.tcl flow/extract_routed.tcl build/$(1)/8_fix.odb $(call sdc_files,$(1)) FORCE
+	$$(call hash,$(THREADS))
+build/$(1)/8_nets.odb: build/$(1)/8_nets.hash
+	$$(call run,$(1),8_nets,openroad -no_init -exit flow/net_fix.tcl)
 
 # Setup paths that the ECO or the route left, closed by Vt on the routed
 # database.
@@ -132,7 +140,7 @@ build/$(1)/9_gds.hash: flow/gds.sh build/$(1)/9_final.def $(3) FORCE
 build/$(1)/9_final.gds: build/$(1)/9_gds.hash
 	$$(call run,$(1),9_gds,flow/gds.sh $(1) $(3))
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) fix-$(1) eco-$(1) vt-$(1) hold-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place_global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) fix-$(1) nets-$(1) eco-$(1) vt-$(1) hold-$(1) final-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 scan-$(1): build/$(1)/3_scan.odb
@@ -143,6 +151,7 @@ cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 fix-$(1): build/$(1)/8_fix.odb
+nets-$(1): build/$(1)/8_nets.odb
 eco-$(1): build/$(1)/8_eco.odb
 vt-$(1): build/$(1)/8_vt.odb
 hold-$(1): build/$(1)/8_hold.odb
@@ -156,7 +165,7 @@ top_sources = flow/scan_stitch.tcl flow/settle_near.tcl flow/tile_nets.tcl flow/
 build/ns_tile/reports/place_summary.txt: build/ns_tile/5_2_place.odb
 	@test -s $@
 $(eval $(call level_rules,ns_tile,,,8_vt.odb,8_eco))
-$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt $(top_sources),build/ns_tile/9_final.gds,8_hold.odb,8_fix))
+$(eval $(call level_rules,glomma_ns,$(abstract_views) build/ns_tile/reports/place_summary.txt $(top_sources),build/ns_tile/9_final.gds,8_hold.odb,8_nets))
 
 # Timing views and LEF of a level, one session for each corner. The tile's
 # views are what the top is built with.
