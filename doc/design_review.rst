@@ -272,10 +272,10 @@ Faults that the plan did not foresee and a flow run brought out.
        ``make signoff``; the bad input ``tests/checks/slow_wires.tcl`` in
        ``make ci``.
      - open: the check fails on R25 (1,138 pins at SS) and passes its bad
-       input in ``make ci``; on R42 flat timing finds 95 pins over their
-       limit at SS (worst 639.4 ps, ``wire13775/A``, a spine wire buffer's
-       input) and none over its load; how many of them are tiles' inputs was
-       not counted
+       input in ``make ci``; on R43 flat timing finds 81 pins over their
+       limit at SS (worst 581.8 ps, ``wire13743/A``, the input of a wire
+       buffer in the band on a side-bus span) and none over its load; how
+       many of them are tiles' inputs was not counted
    * - F2
      - serious
      - Timing-driven global placement keeps the buffers of its own repair,
@@ -308,7 +308,7 @@ Faults that the plan did not foresee and a flow run brought out.
        scan outputs of the south-row tiles over 92.16 fF (up to 111.4 fF),
        which ran to ports at the north edge; with those ports moved to the
        side edges (R35), R36's sign-off sees one, ``u_tile_7/scan_out[2]``
-       at 99.2 fF; R42's sign-off and flat timing see none, at every
+       at 99.2 fF; R43's sign-off and flat timing see none, at every
        corner in both modes
    * - F4
      - serious
@@ -335,8 +335,9 @@ Faults that the plan did not foresee and a flow run brought out.
        is kept free of cells for 14 um beside each side of the spine, hold
        repair uses the kit's delay cells behind the ports' buffers, and the
        global route uses 0.15 on M2 to M6 (``runs/R39_top_corner_trials.rst``,
-       ``runs/R40_top_corner_strips.rst``). In R42 no global route
-       overflowed, the detailed route left one M3 marker at the spine's
-       foot, which the route-fix stage cleared, and sign-off's routing, DRC
-       and LVS pass (``runs/R42_top_apb_read_repair.rst``); 91 slew pins
-       stay on the spine's long spans
+       ``runs/R40_top_corner_strips.rst``). In R42 and R43 no global
+       route overflowed, R42's detailed route left one M3 marker at the
+       spine's foot, which the route-fix stage cleared, R43's none, and
+       sign-off's routing, DRC and LVS pass
+       (``runs/R43_top_port_skew_and_buffers.rst``); 84 slew pins stay on
+       the spine's long spans

@@ -124,9 +124,10 @@ registers, not from the clock pin. An input delay of 470 ps therefore means
 that the data reaches the pin 470 ps after the clock edge reaches the
 average register inside the block, and a neighbour whose registers are
 clocked at that same mean arrival can use the budget as it stands. In run
-R42 the mean arrival of ``clk`` at the top's registers is 559.2 ps after
-the ``clk`` pin at SS, on the routed tree with extracted parasitics
-(sign-off's figure, from which its port budgets count). The chip's clock
+R43 the mean arrival of ``clk`` at the top's registers is 547.9 ps after
+the ``clk`` pin at SS (411.1 ps at TT, 336.1 ps at FF), on the routed tree
+with extracted parasitics (sign-off's figure, from which its port budgets
+count); every register on a port path lies within 50.4 ps of it at SS. The chip's clock
 tree is to balance the engine's port registers to that arrival, and the
 port budgets count from it.
 
@@ -200,7 +201,7 @@ the tile's own, so the 3% per rail is shared out between the levels.
 ==========  =========  ======================================  ======================
 level       share      measured (estimate)                     power (estimate)
 ==========  =========  ======================================  ======================
-top         2%         1.84%, 12.9 mV on VSS (R42)             104.9 mW (R42)
+top         2%         1.84%, 12.8 mV on VSS (R43)             104.9 mW (R43)
 tile        1%         0.25% (R42)                             9.48 mW (R42)
 ==========  =========  ======================================  ======================
 

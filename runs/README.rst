@@ -54,11 +54,12 @@ R36  4f752ef  both       routed, Vt   +26.9 /    0.0 /        +12.0   0 /       
                                       +23.1      0.0          -0.07   468       22   6,079 um2   51.4%     top FAIL
 R37  44abf7b  ns_tile    ECO, Vt      +14.2      0.0          +8.0    0         0    3,934 um2   60.0%     hold 8 ps: port skew FAIL
 R38  5a5fe3c  ns_tile    ECO, Vt      +18.9      0.0          +8.1    0         0    3,932 um2   59.9%     window gates: tile PASS
-R39  0a6d9b3  glomma_ns  global rt.                                   0                               corner strips, delay cells
-R40  0a6d9b3  glomma_ns  global rt.   -298.8     -386.1       +9.9    36                 6,149 um2             port buffers pushed: stopped
-R41  c0e12e8  glomma_ns  detailed rt. -0.7       -0.7         +10.0   0         8        6,126 um2             port nets held: no overflow
+R39  0a6d9b3  glomma_ns  global rt.                                   0                                    corner strips, delay cells
+R40  0a6d9b3  glomma_ns  global rt.   -298.8     -386.1       +9.9    36             6,149 um2             port buffers pushed: stopped
+R41  c0e12e8  glomma_ns  det. route   -0.7       -0.7         +10.0   0         8    6,126 um2             port nets held: no overflow
 R42  968a487  both       routed, Vt   +18.9 /    0.0 /        +8.1 /  0 /       0 /  3,932 um2   59.9% /   APB read repair: tile PASS,
                                       +2.7       0.0          +1.0    0         0    6,063 um2   51.3%     top OPEN
+R43  271f005  glomma_ns  routed, Vt   +5.5       0.0          +1.3    0         0    6,076 um2   51.3%     port skew, port buffers met
 ===  =======  =========  ===========  =========  ===========  ======  ========  ===  ==========  ========  ==========================
 
 In rows with two figures the first is the tile and the second the top.
@@ -112,7 +113,11 @@ finished (``R41_top_ports_held.rst``). R42 built both levels on a new
 machine; its figures are sign-off's on the top's layout after the
 route-fix and hold stages of ``968a487``, its overflow the global route's,
 its DRC column the markers after the route-fix stage and its utilization
-the floorplan check's (``R42_top_apb_read_repair.rst``).
+the floorplan check's (``R42_top_apb_read_repair.rst``). R43's figures are
+sign-off's on the top's layout after the net-fix, Vt and hold stages of
+``271f005`` (hold at SS, +4.4 ps at FF), its overflow the global route's,
+its DRC column the markers after the net-fix stage and its utilization the
+floorplan check's (``R43_top_port_skew_and_buffers.rst``).
 
 Bench
 -----
@@ -269,3 +274,4 @@ Records
 * ``R40_top_corner_strips.rst``
 * ``R41_top_ports_held.rst``
 * ``R42_top_apb_read_repair.rst``
+* ``R43_top_port_skew_and_buffers.rst``
