@@ -22,12 +22,12 @@ repair. Commit ``93cfc8d`` counts a block's output as logic too.
 Port skew. The tree stage hangs a clock gate whose registers capture the
 stream and step inputs one level higher up the tree while their mean
 stands after the port target (25 ps before the gated registers' mean). One
-level moves a gate by 42 to 57 ps at SS. In R42's tree stage the feeder's
-port gate, 1.2 ps over its target after one level, was hung a second one
-and came 50 ps before the mean (the stage's log); after routing its 257
-registers spread from 60.9 ps before the mean (the 12 leaves of one branch
-in the band, -58 to -61 ps) to 0.4 ps after it (three leaves 100 um up in
-the spine), read from sign-off's SS arrivals. Commit ``93cfc8d`` then gives
+level moved a gate by 34 to 58 ps at SS in R42's tree stage (its log), the
+feeder's port gate by 57.7 ps and then 42.3 ps: 1.2 ps over its target after
+the first level, it was hung a second one and came 50 ps before the mean; after routing its 257
+registers spread from 60.9 ps before the mean (the 11 leaves of one branch
+in the band, -57 to -61 ps) to 0.4 ps after it (three leaves 70 to 105 um
+up in the spine), read from sign-off's SS arrivals. Commit ``93cfc8d`` then gives
 each such gate delay buffers in front of its clock pin, one at a time,
 while its registers' mean stands more than 10 ps before the target, now
 taken from the mean of all registers after the free ones are delayed.
