@@ -1409,6 +1409,7 @@ module glomma_ns_tb;
   task automatic test_conflicts();
     logic [31:0] value;
     int serial;
+    int following;
     int tile;
     int base;
     int late;
@@ -1476,6 +1477,23 @@ module glomma_ns_tb;
     wait_step(serial);
     check_step_registers(serial, 1'b1);
     reg_expect(REG_LOAD_POINTER, base + 6, POINTER_MASK);
+
+    // next step's first node beat before this step's last voltage beat
+    begin_step(0, serial);
+    wait_stream_in_end();
+    @(negedge clk);
+    nodes = node_taken;
+    following = new_step(1);
+    queue_nodes(following, 0, 1);
+    wait_nodes(nodes + 1);
+    if (step_finished[serial])
+      fail("bench: the step ended before the next step's first node beat was accepted");
+    wait_step(serial);
+    queue_nodes(following, 1, BEATS - 1);
+    pulse_start();
+    check_step_registers(serial, 1'b1);
+    wait_step(following);
+    check_step_registers(following, 1'b1);
 
     // coefficient beats after stream-in
     begin_step(2, serial);
