@@ -148,7 +148,8 @@ First review
      - The counter runs on ``clk``, freezes at ``step_done`` and is read
        through the bridge.
      - ``test=workload`` reads ``STEP_CYCLES`` and compares it with its own
-       count.
+       count. ``test=conflicts`` does the same for a step whose first node
+       beat was accepted before the previous step's last voltage beat.
      - passes in ``make ci``
    * - R14
      - minor

@@ -226,6 +226,29 @@ before                   28 of 30, 93.3%  20 of 20, 100%
 with ``test=queue_top``  29 of 30, 96.7%  20 of 20, 100%
 =======================  ===============  ===============
 
+The fault ``cycle_count <= early_count - 32'd1`` at line 114 of
+``rtl/ns_step_sequencer.sv`` passed every run. It changes ``STEP_CYCLES``
+only for a step whose first node beat was accepted before the previous
+step's last voltage beat, and every run queued a step's node beats only
+after the previous ``step_done``. ``test=conflicts`` now offers step 1's
+first node beat after step 0's stream-in, starts step 1 after step 0's
+``step_done``, and compares ``STEP_CYCLES`` after each step with the
+bench's own count (1,131 and 1,992 cycles). With the fault built in by
+hand, ``signoff run signoff/glomma_ns.toml --only design,bench`` fails that
+run::
+
+    BENCH FAIL conflicts: STEP_CYCLES reads 1990, the bench counted 1992
+
+The bench of commit ``790e32c`` without the fault (``--only
+lock,design,bench,mutants,coverage``) passes every run, catches 29 of 30
+mutants (96.7%) and 20 of 20 control mutants, and covers 99.7% of lines
+(645 of 647) and of branches (322 of 323) at the top. Its 12 runs take
+16.4 s together, run one after the other. The gate-level runs of the new
+section were not made, because that build folder holds no tile views or
+final top. No run accepts the next step's first node beat at the edge of
+the last voltage beat, which takes the counter's other restart branch, so
+that case has no test.
+
 ``signoff.csv`` holds the tile's main figures as written by ``signoff run
 signoff/ns_tile.toml --record`` on run R24, whose run ended in SIGNOFF PASS,
 and the top's as written on run R25 (SIGNOFF FAIL on two stale pending rows,
